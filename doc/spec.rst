@@ -128,24 +128,32 @@ road's hits and hit mask are
 
 Each road fits the beamline-constrained circle ``phi = a + b * x`` by least squares. Near the
 beamline a track's azimuth grows linearly with radius, ``a`` being its direction and ``b``
-proportional to its curvature. The sums and the fit are
+proportional to its curvature. The fit is made about the road's first hit, because the
+rounded inverse entries do not reproduce a constant exactly: fitted on absolute azimuth, a
+track at azimuth 4000 would show an intercept error of about 4 LSB and a saturated residual.
+The reference, sums and fit are
 
 .. code-block:: text
 
-   S1 = sum over hits of p(L)                              signed 16 bits
-   S2 = sum over hits of x(L) * p(L)                       signed 19 bits
+   ref = p(L) of the lowest L with h(L) = 1, or 0 without a hit
+   q(L) = p(L) - ref       if h(L) = 1, else 0             signed 14 bits
+   S1 = sum of q(L)                                        signed 16 bits
+   S2 = sum of x(L) * q(L)                                 signed 19 bits
    A  = I00[mask] * S1 + I01[mask] * S2
    B  = I01[mask] * S1 + I11[mask] * S2
-   a  = sat_20((A + 128) >>> 8)                            1/16 LSB
+   ac = sat_20((A + 128) >>> 8)                            1/16 LSB, about ref
+   a  = ac + 16 * ref                                      1/16 LSB, signed 21 bits
    b  = sat_20((B + 128) >>> 8)                            1/16 LSB per unit of x
 
 ``I00``, ``I01`` and ``I11`` are the entries of the inverse of the 2x2 normal matrix for the
 hit mask, held in registers as signed 16-bit values scaled by 2^12, one set for each of the
-16 masks. The residual uses each hit's deviation in quarter LSB, limited to 9 bits:
+16 masks. Entries of masks with two hits that exceed 16 bits are loaded saturated, which is
+harmless because such roads are never eligible. The residual uses each hit's deviation in
+quarter LSB, limited to 9 bits:
 
 .. code-block:: text
 
-   r(L) = sat_9((16 * p(L) - a - b * x(L) + 2) >>> 2)      if h(L) = 1, else 0
+   r(L) = sat_9((16 * q(L) - ac - b * x(L) + 2) >>> 2)     if h(L) = 1, else 0
    res  = usat_12(r(0)^2 + r(1)^2 + r(2)^2 + r(3)^2)        1/16 LSB squared
 
 A road is eligible when ``n >= 3``. Two hits are fitted exactly and give a residual of zero,
@@ -191,8 +199,8 @@ with ``smask`` = ``11``.
 4.5 Event time and line partial sums (P10, P11)
 -----------------------------------------------
 
-The event time ``t`` is the least drift time among the hits of road ``w`` (255 without a
-hit). The partial sums of the straight-line fit are taken about the circle's intercept
+The event time ``t`` is the least drift time among the axial hits of road ``w`` (255 without
+a hit). The partial sums of the straight-line fit are taken about the circle's intercept
 ``R``, so that they stay small for a track:
 
 .. code-block:: text
@@ -252,7 +260,7 @@ Bits       Field       Content
 =========  ==========  ==========================================================
 
 For combined masks with at least three hits on each side the exact inverse fits these
-ranges (largest values 353, 1612 and 877 after scaling). Other addresses are never used by
+ranges (largest values 706, 1612 and 877 after scaling). Other addresses are never used by
 the compare, because it requires two valid candidates.
 
 5.2 Line fit and residual (T1 to T6)
