@@ -304,7 +304,9 @@ valid. The pair is flagged as a cosmic when the line fits better:
 
 A tie between the two sides of the compare is not a cosmic, so a track from the beamline
 keeps its veto bit clear when both fits are equally good. A pair whose intercepts lie more
-than 255 LSB apart is not back to back and is never compared.
+than 255 LSB apart is not back to back and is never compared. Note that a back-to-back pair
+of straight tracks through the beamline is itself a straight line through the chamber and is
+flagged, while a pair with measurable curvature is not.
 
 6 Z histogram (z_hist)
 ======================
@@ -320,7 +322,8 @@ for crossing ``e`` is
    off = sum of count[b] over the bins whose bit is 0 in ZHIST_CFG.center
    bg  = off >= ZHIST_CFG.bg_thr
 
-where the window holds crossings ``e - 15`` to ``e``. The histogram is empty after
+where the window holds crossings ``e - 15`` to ``e``. Since ``off`` is at most 64, the reset
+value of ``bg_thr`` (127) keeps the flag clear until software sets a threshold. The histogram is empty after
 ``rst_n``. Its registers are behind a clock gate that is enabled while a counted entry
 enters or is held in the window, so the histogram draws no clock power when no track has a
 valid z.
@@ -490,3 +493,79 @@ Item                                       Cells         Run
 ``quad_fit``, ``ROADS`` = 8 (first count)  pending       first synthesis
 ``trig_top`` own logic                     pending       first synthesis
 =========================================  ============  ==========================
+
+13 Floorplan and clocking
+=========================
+
+13.1 Floorplan
+--------------
+
+The floorplan follows the data flow from the west edge to the notch. The die is an L whose
+northeast notch, 40% of the width by 40% of the height, holds the chip's link serializer.
+Table 11 gives the main objects.
+
+=============================  ==============================================================
+Object                         Placement
+=============================  ==============================================================
+``quad_fit``                   four placements, R0, in a column at x = 50 um, ``u_quad0``
+                               northmost, 40 um channels that hold only supply straps
+Port buffer strip              top-level rows between the ring and the partition column,
+                               where the segment ports' buffers sit
+Spine                          the top's own logic east of the partitions: pair units, veto
+                               former, configuration, APB slave
+Line memories                  ``u_pair_a`` east of ``u_quad1``, ``u_pair_b`` east of
+                               ``u_quad2``, each midway between its two quadrants
+Record memories                a column below the notch, 60 um apart, 40 um clear of the
+                               ring, with the record logic strip to their west
+Notch                          free of cells and of the core's metal on every layer
+=============================  ==============================================================
+
+Every macro side that carries pins keeps 40 um of routing space. The candidate buses of
+quadrants 0 and 3 run north-south in the spine on the top's own met2 to met4, so
+``quad_fit`` has no feedthrough. Partitions route on met1 to met4 and the top adds met5.
+
+13.2 Clocks
+-----------
+
+``clk`` enters on the south edge below the spine. A trunk runs up the spine with taps at each
+partition's ``clk`` pin, the pair units, the line memories and a branch east to the record
+strip. Each partition's tap is early by the partition's own insertion delay, taken from its
+timing view, so that the partition's port registers and the top's receive registers see the
+same arrival. Memory clock pins hang on the register tree. ``pclk`` has its own small tree
+in the south of the spine.
+
+13.3 Partition port budgets
+---------------------------
+
+The partition's budgets come from the top floorplan. Table 12 gives them, counted from the
+mean clock arrival at the partition's registers.
+
+=================  ==========  ================================================================
+Ports              Budget      Derivation
+=================  ==========  ================================================================
+``seg``            input       4.7 ns at the top's pins, plus a port buffer and at most 60 um
+                   5.3 ns      of wire through the strip (0.6 ns at the slow corner)
+``cand``           output      the longest run is quadrant 0 to ``u_pair_a``, about 1,100 um
+                   4.0 ns      with repeaters (2.5 ns), plus the line memory's address setup
+                               with its 10% derate (1.5 ns)
+``cfg_*`` in       input       from a register station beside the partition (clock-to-output
+                   2.0 ns      and 200 um of wire)
+``cfg_rdata``      output      into that station
+                   2.0 ns
+``scan_in``,       40 ns       shift mode only, 5 ns each way
+``scan_out``       period
+=================  ==========  ================================================================
+
+14 Power
+========
+
+Both levels use the nets ``VPWR`` and ``VGND``, and the memories' ``vccd1`` and ``vssd1``
+join them. The partition has met1 rails and met4 straps, which are its supply pins. The top
+has a ring around the L core, met4 straps in its own area and met5 straps over everything,
+which join the partitions and memories at their met4. The top is fed at its ring on the south
+and west edges, where the chip's supply pads are.
+
+The 3% static drop is shared as 1.0% in the partition and 2.0% at the top, because the drops
+add. Each memory is counted at 5 mW. The top's drop analysis loads each ``quad_fit``
+placement with that partition's own power on the sustained workload, fed over its met4
+supply pins, so that the top's straps carry the partitions' current as well as their own.

@@ -1,0 +1,81 @@
+{
+  "top": "quad_fit",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/qf_input.sv",
+    "rtl/qf_road.sv",
+    "rtl/qf_select.sv",
+    "rtl/qf_stereo.sv",
+    "rtl/qf_time.sv",
+    "rtl/qf_line.sv",
+    "rtl/qf_pack.sv",
+    "rtl/qf_config.sv",
+    "rtl/quad_fit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.792,
+      "target_ns": 11.792
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "trig_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_line.sv",
+      "rtl/sram_record.sv",
+      "rtl/pair_fit.sv",
+      "rtl/z_hist.sv",
+      "rtl/veto_form.sv",
+      "rtl/record_buf.sv",
+      "rtl/apb_if.sv",
+      "rtl/cfg_regs.sv",
+      "rtl/trig_top.sv",
+      "tb/trig_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_quad0",
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=registers",
+      "+test=readout",
+      "+test=reset_clk +seed=1",
+      "+test=reset_clk +seed=11",
+      "+test=reset_apb +seed=2",
+      "+test=reset_apb +seed=12",
+      "+test=reset_both +seed=3",
+      "+test=reset_both +seed=13"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/trigger.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/quad_fit/config.mk",
+    "sdc": [
+      "constraints/quad_fit/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fit_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

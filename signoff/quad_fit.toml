@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# quad_fit.toml  Sign-off configuration of the quadrant fitter partition
+# ---------------------------------------------------------------------------
+
+include = "signoff/quad_fit.limits.toml"
+design  = "designs/quad_fit.json"
+patience = 4
+
+[files]
+synth = "build/quad_fit/results/1_synth.v"
+odb   = "build/quad_fit/final/quad_fit.odb"
+gds   = "build/quad_fit/final/quad_fit.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/quad_fit/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/quad_fit/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets derived from the top floorplan (specification, section 13.3)
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["seg*"]
+modes    = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = ["cand*"]
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["cfg_sel", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["cfg_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_2"
+load_ff = 15.0
+
+# ---------------------------------------------------------------------------
+# Scan inserted by the flow
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after global placement"
