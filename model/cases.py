@@ -306,9 +306,14 @@ def random_z(rng):
     return rng.gauss(0, 45)
 
 
+def track_slots(cfg, rng):
+    # Axial slots follow one of the roads, so that every track has an eligible road
+    return rng.choice(cfg.road) | (rng.getrandbits(2) << 4)
+
+
 def beamline_words(quadrant, cfg, rng, drift=None, phi_deg=None, curvature=None, z0="random"):
     for _ in range(50):
-        slots = rng.getrandbits(6)
+        slots = track_slots(cfg, rng)
         phi = phi_deg if phi_deg is not None else 90 * quadrant + rng.uniform(14, 76)
         bend = curvature if curvature is not None else rng.uniform(-0.04, 0.04)
         if drift is None:
@@ -366,7 +371,7 @@ def pair_of_tracks(pair, configs, rng, style):
             drift_a = [min(255, t0 + rng.randrange(0, 20)) for _ in range(6)]
             lag = rng.randrange(0, 110)
             drift_b = [min(255, t0 + lag + rng.randrange(0, 20)) for _ in range(6)]
-            slots_a = slots_b = rng.getrandbits(6)
+            slots_a = slots_b = track_slots(configs[q_a], rng)
             z = rng.gauss(0, 60) if rng.random() < 0.7 else None
             try:
                 tracks = straight_words(theta, impact, configs, drift_a, drift_b, slots_a, z)
@@ -669,6 +674,7 @@ def build_registers():
     partition = tm.partition_address
     unmapped = [0x0014, 0x0018, 0x001C, 0x0040, 0x0100, 0x0FFC, 0x2800, 0x3000, 0x8000, 0xFFFC,
                 partition(0, 0x03), partition(1, 0x3F), partition(2, 0x48), partition(3, 0x4F),
+                partition(1, 0x40 + tm.ROADS), partition(2, 0x40 + tm.ROADS),
                 partition(0, 0x56), partition(1, 0x57), partition(2, 0x5B), partition(3, 0x80),
                 partition(0, 0xFF), partition(3, 0xFF)]
     for addr in unmapped:
@@ -717,7 +723,7 @@ def build_registers():
     refused = []
     for quadrant in range(4):
         refused += [partition(quadrant, 4 * 15 + e) for e in range(3)]
-        refused += [partition(quadrant, 0x40 + j) for j in (0, 7)]
+        refused += [partition(quadrant, 0x40 + j) for j in (0, tm.ROADS - 1)]
         refused += [partition(quadrant, 0x50 + layer) for layer in (0, 5)]
         refused += [partition(quadrant, 0x58), partition(quadrant, 0x59), partition(quadrant, 0x5A)]
     refused += [tm.LINE_A_BASE + 4 * used_line_words()[0], tm.LINE_A_BASE + 4 * 0xFF,

@@ -7,7 +7,7 @@ from collections import deque
 from dataclasses import dataclass
 from fractions import Fraction
 
-ROADS = 8
+ROADS = 4
 X = (3, 5, 7, 9)
 XS = (4, 8)
 U = (21, 13, 9, 7)
