@@ -154,7 +154,9 @@ have no reset value and must be written while ``run`` is 0 before use.
 --------------------
 
 The slave follows the APB protocol with wait states. At the pclk edge that ends a setup phase
-(``apb_psel`` 1, ``apb_penable`` 0), the slave starts the access. When the handshake is idle
+(``apb_psel`` 1, ``apb_penable`` 0), the slave starts the access. It also starts an access at
+an access phase whose setup phase it did not see because it was still leaving reset, so a
+master that holds its transfer across the release of ``presetn`` is served. When the handshake is idle
 it loads the address, data and direction into its crossing registers and raises the request
 at once. Otherwise it does so at the first pclk edge at which the previous acknowledge has
 fallen. The clk side captures the crossing registers, performs the access and raises its
@@ -194,8 +196,8 @@ CTRL write while segments carry valid hits               allowed; crossings in f
 
 Table 7 gives what an access sees when it meets a reset of either domain. The clk domain
 counts as in reset, for the pclk side, from at most three pclk edges after ``rst_n`` falls
-until two pclk edges after the clk side has left reset (three clk edges after ``rst_n``
-rises).
+until three pclk edges after the clk side has left reset (three clk edges after ``rst_n``
+rises). This state depends on ``rst_n`` alone, so ``presetn`` does not clear it.
 
 =========================================  =======================================================
 Case                                       Outcome

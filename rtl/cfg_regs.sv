@@ -2,6 +2,7 @@
 // cfg_regs.sv  Register map, run control and configuration bus
 // ---------------------------------------------------------------------------
 module cfg_regs #(
+  // Must equal the partition's own ROADS, which sets the road addresses
   parameter int ROADS = 4
 ) (
   input  logic         clk,

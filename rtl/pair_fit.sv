@@ -149,10 +149,8 @@ module pair_fit (
   // T3 is formed later as sq_A + sq_B + Dc * (2 * sd_B + N_B * Dc)
   logic signed [14:0] offset;
   logic               near;
-  logic signed [13:0] offset_x1;
-  logic signed [13:0] offset_x2;
-  logic signed [13:0] offset_x4;
-  logic signed [17:0] offset_by_u;
+  logic signed [3:0]  count_b_s;
+  logic signed [6:0]  u_sum_b_s;
   logic signed [13:0] t1_sum;
   logic signed [17:0] t2_sum;
   logic signed [13:0] sd_b_doubled;
@@ -167,22 +165,13 @@ module pair_fit (
 
   assign offset        = b_phi0_t1 - a_phi0_t1;
   assign near          = (offset >= -15'sd255) & (offset <= 15'sd255);
-  // The small products are gated shifts, so that each sum is one adder tree
-  assign offset_x1     = count_b_t1[0] ? 14'(offset_t1) : 14'sd0;
-  assign offset_x2     = count_b_t1[1] ? 14'(offset_t1) <<< 1 : 14'sd0;
-  assign offset_x4     = count_b_t1[2] ? 14'(offset_t1) <<< 2 : 14'sd0;
-  assign t1_sum        = 14'(a_sd_t1) + 14'(b_sd_t1) + offset_x1 + offset_x2 + offset_x4;
+  assign count_b_s     = {1'b0, count_b_t1};
+  assign u_sum_b_s     = {1'b0, u_sum_b_t1};
+  assign t1_sum        = 14'(a_sd_t1) + 14'(b_sd_t1) + count_b_s * offset_t1;
+  assign t2_sum        = 18'(a_su_t1) - 18'(b_su_t1) - u_sum_b_s * offset_t1;
   assign sd_b_doubled  = {b_sd_t1[11], b_sd_t1, 1'b0};
-  assign square_factor = sd_b_doubled + offset_x1 + offset_x2 + offset_x4;
+  assign square_factor = sd_b_doubled + count_b_s * offset_t1;
   assign count_a       = hit_count(a_amask_t1);
-  always_comb begin
-    offset_by_u = 18'sd0;
-    for (int i = 0; i < 6; i++) begin
-      offset_by_u = offset_by_u + (u_sum_b_t1[i] ? 18'(offset_t1) <<< i : 18'sd0);
-    end
-  end
-
-  assign t2_sum        = 18'(a_su_t1) - 18'(b_su_t1) - offset_by_u;
   assign time_gap_ab   = 10'(a_time_t1) - 10'(b_time_t1) - 10'(asym_thr) - 10'd1;
   assign time_gap_ba   = 10'(b_time_t1) - 10'(a_time_t1) - 10'(asym_thr) - 10'd1;
   assign both          = a_valid_t1 & b_valid_t1;
