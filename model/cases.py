@@ -31,6 +31,8 @@ OP_SWEEP = 0x0A
 OP_HELD = 0x0B
 OP_WAIT = 0x0C
 OP_LABEL = 0x0D
+OP_TEST_MODE = 0x0E
+OP_RELEASE = 0x0F
 
 RESET_CLK = 1
 RESET_APB = 2
@@ -64,8 +66,20 @@ def reference_partitions():
         cfg.zscale = [44 + 4 * quadrant, 92 + 4 * quadrant]
         cfg.zlim = 320 - 8 * quadrant
         cfg.run = 0
+        cfg.inv = singular_entries(cfg.inv, quadrant)
         configs.append(cfg)
     return configs
+
+
+def singular_entries(table, quadrant):
+    # Masks with fewer than two hits have zero sums, so any entries fit them. Each
+    # gets its own values, so that a read of the wrong mask or address shows.
+    table = list(table)
+    for mask in range(16):
+        if tm.popcount(mask) < 2:
+            base = 0x1000 * (1 + mask % 8) + 0x100 * quadrant + mask
+            table[mask] = tuple(base + 0x10 * entry for entry in range(3))
+    return table
 
 
 def used_line_words():
@@ -122,6 +136,13 @@ class Case:
 
     def traffic(self, random_segments):
         self.op(OP_TRAFFIC, a=int(random_segments))
+
+    def test_mode(self, on):
+        self.op(OP_TEST_MODE, a=int(on))
+
+    def presetn_release(self, length_ns):
+        self.op(OP_RELEASE, a=length_ns)
+        self.regs.reset()
 
     def reset(self, kind, length_ns=RESET_NS, accept_all=False):
         self.op(OP_RESET, flags=int(accept_all), a=kind, b=length_ns)
@@ -536,6 +557,155 @@ def find_back_to_back(case, rng, pair):
     raise AssertionError("no unflagged back-to-back pair found")
 
 
+def masked_track(quadrant, cfg, mask):
+    words = tm.track_from_beamline(quadrant, 90 * quadrant + 30 + 7 * quadrant, -0.015,
+                                   drift=[18] * 6, cfg=cfg, z0=20.0)
+    for layer in range(4):
+        if not (mask >> layer) & 1:
+            words[2 * layer] = 0
+    return words
+
+
+def timed_track(quadrant, cfg, drift):
+    return tm.track_from_beamline(quadrant, 90 * quadrant + 50 - 6 * quadrant, 0.01,
+                                  drift=list(drift) + [90, 90], cfg=cfg)
+
+
+def line_step_flips(cand_a, cand_b, fit, field, step):
+    a8 = fit["a8"] + (step if field == "a8" else 0)
+    d8 = fit["d8"] + (step if field == "d8" else 0)
+    rss = tm.usat(max(0, ((fit["t3"] << 8) - a8 * fit["t1"] - d8 * fit["t2"]) >> 8), 20)
+    count = fit["dofL"] + 2
+    moved = tm.line_beats_circles(rss, cand_a["res"], cand_b["res"], count)
+    return moved != tm.line_beats_circles(fit["rss"], cand_a["res"], cand_b["res"], count)
+
+
+def saturation_flips(cand_a, cand_b, fit):
+    count = fit["dofL"] + 2
+    now = tm.line_beats_circles(fit["rss"], cand_a["res"], cand_b["res"], count)
+    return (tm.line_beats_circles(fit["rss"], 4095, cand_b["res"], count) != now
+            and tm.line_beats_circles(fit["rss"], cand_a["res"], 4095, count) != now)
+
+
+def noisy_side(words, rng, noise, slots, drop=False):
+    hits = tm.empty_segments()
+    for layer in range(4):
+        _, left_right, _, azimuth = tm.unpack_segment(words[2 * layer])
+        azimuth = min(4095, max(0, azimuth + rng.randint(-noise, noise)))
+        hits[2 * layer + ((slots >> layer) & 1)] = tm.pack_segment(1, left_right, 0, azimuth)
+    if drop:
+        layer = rng.randrange(4)
+        hits[2 * layer + ((slots >> layer) & 1)] = 0
+    return hits
+
+
+def shifted_words(words, shift):
+    shifted = list(words)
+    for k in range(8):
+        hit, left_right, drift_time, azimuth = tm.unpack_segment(words[k])
+        if hit:
+            shifted[k] = tm.pack_segment(hit, left_right, drift_time, azimuth + shift)
+    return shifted
+
+
+def scan_side_b(case, rng, pair, words, wanted):
+    """Shift side B until wanted(cand_a, cand_b, fit) holds; None if no shift does.
+
+    A shift of side B moves only its intercept, and so only the line sums.
+    """
+    q_a, q_b = pair, pair + 2
+    pcfg = case.regs.pcfg
+    table = case.regs.tcfg.line_a if pair == 0 else case.regs.tcfg.line_b
+    cand_a = tm.fit_quadrant(tm.pack_segments(words[q_a]), pcfg[q_a])
+    cand_b = tm.fit_quadrant(tm.pack_segments(words[q_b]), pcfg[q_b])
+    if not (cand_a["valid"] and cand_b["valid"]):
+        return None
+    if tm.SQ_OVERFLOW in (cand_a["sq"], cand_b["sq"]):
+        return None
+    word = table[tm.line_address(cand_a["amask"], cand_b["amask"])]
+    azimuths = [tm.unpack_segment(w)[3] for w in words[q_b][:8] if w]
+    shifts = [s for s in range(-255, 256) if 0 <= min(azimuths) + s and max(azimuths) + s <= 4095]
+    rng.shuffle(shifts)
+    for shift in shifts:
+        moved = dict(cand_b, phi0=cand_b["phi0"] + shift)
+        fit = tm.pair_fit(cand_a, moved, word, 255)
+        if fit["near"] and wanted(cand_a, moved, fit):
+            trial = {q_a: words[q_a], q_b: shifted_words(words[q_b], shift)}
+            result = single_crossing(case, trial)["pair_a" if pair == 0 else "pair_b"]
+            if any(result[key] != fit[key] for key in ("aL", "dL", "rss", "cosmic")):
+                raise AssertionError("shifted side B does not reproduce the line sums")
+            return trial, result
+    return None
+
+
+def straight_pair(rng, pcfg, pair):
+    while True:
+        try:
+            return tm.straight_track(90 * pair + rng.uniform(20, 70), rng.uniform(0.02, 0.12),
+                                     drift=0, cfg=pcfg[pair])
+        except ValueError:
+            continue
+
+
+def line_step_tracks(case, rng, pair, field, step, count):
+    """Pairs whose compare turns on one LSB of a8 or d8 next to its truncation step.
+
+    The products sit within 1/16 LSB of the step on the side given by step, with a
+    large T2, so that an error in the low bits of the line products flips the flag.
+    """
+    key = "aL" if field == "a8" else "dL"
+
+    def wanted(cand_a, cand_b, fit):
+        low_bits = fit[key] & 2047
+        beside = low_bits >= 1920 if step > 0 else low_bits < 128
+        return beside and line_step_flips(cand_a, cand_b, fit, field, step)
+
+    found = []
+    for _ in range(4000):
+        tracks = straight_pair(rng, case.regs.pcfg, pair)
+        noise = rng.choice((1, 2, 3, 5))
+        words = {q: noisy_side(tracks[q], rng, noise, 0, rng.random() < 0.5)
+                 for q in (pair, pair + 2)}
+        hit = scan_side_b(case, rng, pair, words, wanted)
+        if hit:
+            found.append(hit)
+        if len(found) == count:
+            return found
+    raise AssertionError(f"only {len(found)} line step pairs found")
+
+
+def saturation_tracks(case, rng, pair):
+    """One pair for each road, with both residuals just under saturation.
+
+    Side A uses road j and side B road j + 1, and the compare flips if either
+    residual saturated.
+    """
+    pcfg = case.regs.pcfg
+    found = []
+    for road in range(tm.ROADS):
+        roads = {pair: road, pair + 2: (road + 1) % tm.ROADS}
+        for _ in range(400):
+            tracks = straight_pair(rng, pcfg, pair)
+            words = {}
+            for quadrant in (pair, pair + 2):
+                slots = pcfg[quadrant].road[roads[quadrant]]
+                for _ in range(2000):
+                    hits = noisy_side(tracks[quadrant], rng, rng.choice((6, 8, 10)), slots)
+                    cand = tm.fit_quadrant(tm.pack_segments(hits), pcfg[quadrant])
+                    if cand["road"] == roads[quadrant] and 3968 <= cand["res"] <= 4094:
+                        words[quadrant] = hits
+                        break
+            if len(words) < 2:
+                continue
+            hit = scan_side_b(case, rng, pair, words, saturation_flips)
+            if hit:
+                found.append(hit)
+                break
+        else:
+            raise AssertionError(f"no saturation pair for road {road} of pair {pair}")
+    return found
+
+
 def single_crossing(case, quadrant_words):
     model = tm.TriggerModel(copy.deepcopy(case.regs.pcfg), copy.deepcopy(case.regs.tcfg))
     return model.crossing(buses_of(quadrant_words))
@@ -646,6 +816,37 @@ def build_directed():
     directed("background", off, repeat=12,
              expect=lambda o: needs(o["veto"] >> 4 & 1 and o["veto"] >> 12 == 0xF,
                                     "no background flag"))
+
+    # every inverse table that an eligible road reads
+    for mask in (0x7, 0xB, 0xD, 0xE, 0xF):
+        tracks = {q: masked_track(q, cfg[q], mask) for q in range(4)}
+        directed(f"inverse {mask:X}", tracks,
+                 lambda o, m=mask: needs(all(c["valid"] and c["amask"] == m for c in o["cands"]),
+                                         "masked road not chosen"))
+
+    # event times that differ in their low bits between layers
+    for drift in ((40, 41, 60, 61), (41, 40, 61, 60), (42, 42, 50, 50), (51, 50, 43, 42),
+                  (60, 70, 33, 32), (201, 200, 199, 198), (128, 129, 127, 126)):
+        tracks = {q: timed_track(q, cfg[q], drift[q:] + drift[:q]) for q in range(4)}
+        directed(f"time {drift[0]} {drift[1]}", tracks,
+                 lambda o, d=drift: needs(all(c["time"] == min(d) for c in o["cands"]),
+                                          "event time is not the least drift time"))
+
+    # line fits next to the truncation steps of a8 and d8, with large T2, and
+    # circle residuals just under saturation on every road
+    case.label("line steps")
+    crossings = []
+    for pair in (0, 1):
+        for field, step, count in (("d8", 1, 12), ("d8", -1, 4), ("a8", 1, 4), ("a8", -1, 4)):
+            for tracks, result in line_step_tracks(case, rng, pair, field, step, count):
+                crossings.append(buses_of(tracks))
+                notes.append((f"line step pair {pair} {field} {step:+d}: T2 {result['t2']}, "
+                              f"j11 {result['j11']}, cosmic {result['cosmic']}", 0))
+        for tracks, result in saturation_tracks(case, rng, pair):
+            crossings.append(buses_of(tracks))
+            notes.append((f"saturation pair {pair}: RSS {result['rss']}, "
+                          f"cosmic {result['cosmic']}", 0))
+    case.stream(crossings, accepts="all")
 
     # mixed traffic with flags on both pairs
     case.label("mixed")
@@ -816,6 +1017,15 @@ def build_readout():
     accepts = [int(rng.random() < 0.3) for _ in range(200 + 60)]
     accepts[100:104] = [1, 1, 1, 1]
     case.stream(crossings, accepts=accepts)
+
+    # test mode bypasses both reset synchronizers
+    case.label("test mode")
+    case.test_mode(True)
+    case.reset(RESET_CLK, accept_all=True)
+    case.wait(24)
+    case.accept(0)
+    case.presetn_release(RESET_NS)
+    case.test_mode(False)
     return case, None
 
 

@@ -29,23 +29,33 @@ sdc  = ["constraints/quad_fit/shift.sdc"]
 
 [[timing.port]]
 name     = ["seg*"]
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 5.3]
 
 [[timing.port]]
 name      = ["cand*"]
-modes     = ["func"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name     = ["cfg_sel", "cfg_we", "cfg_addr*", "cfg_wdata*"]
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name      = ["cfg_rdata*"]
-modes     = ["func"]
+modes     = ["func", "shift"]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name     = ["rst_n", "scan_in*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name    = ["*"]

@@ -48,6 +48,8 @@ module trig_tb;
   localparam logic [7:0] OP_HELD        = 8'h0B;
   localparam logic [7:0] OP_WAIT        = 8'h0C;
   localparam logic [7:0] OP_LABEL       = 8'h0D;
+  localparam logic [7:0] OP_TEST_MODE   = 8'h0E;
+  localparam logic [7:0] OP_RELEASE     = 8'h0F;
 
   localparam logic [1:0] KIND_CLK = 2'b01;
 
@@ -58,6 +60,7 @@ module trig_tb;
   logic         pclk        = 1'b0;
   logic         rst_n       = 1'b1;
   logic         presetn     = 1'b1;
+  logic         test_mode   = 1'b0;
   logic [263:0] seg_q0      = '0;
   logic [263:0] seg_q1      = '0;
   logic [263:0] seg_q2      = '0;
@@ -98,7 +101,7 @@ module trig_tb;
     .ro_data     (ro_data),
     .ro_valid    (ro_valid),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (20'd0),
     .scan_out    (scan_out)
   );
@@ -220,9 +223,11 @@ module trig_tb;
       since_release = 0;
     else if (since_release < 1000000)
       since_release++;
-    if (rst_n && since_release == 3)
+
+    // test_mode bypasses the reset synchronizer, so the first edge after the release counts
+    if (rst_n && since_release == (test_mode ? 1 : 3))
       t_clk_awake = $realtime;
-    in_reset = !rst_n || since_release < 3;
+    in_reset = !rst_n || since_release < (test_mode ? 1 : 3);
 
     slot = (cycle + VETO_STAGES) % PIPE;
     if (drive_stream && !in_reset) begin
@@ -867,6 +872,40 @@ module trig_tb;
       apb_read(A_L1_DELAY, 32'd1, 32'hFFFF_FFFF, 1'b0, rdata);
   endtask
 
+  // presetn released while rst_n holds the clk domain in reset. With test_mode 1 the
+  // pclk synchronizer is bypassed, so an access whose setup phase ends at the first
+  // pclk edge after the release is refused in its first access cycle.
+  task automatic presetn_release(input real length_ns);
+    logic [31:0] rdata;
+
+    apb_write(A_CTRL, 32'd0, 1'b0);
+    apb_write(A_SPARE, spare_value, 1'b0);
+    traffic_random = 1'b0;
+    accept_mode    = 0;
+    set_veto_idle(1'b0);
+    @(negedge clk);
+    clk_reset_assert();
+    repeat (4) @(pclk_sample);
+    apb_reset_assert();
+    #(length_ns);
+
+    // release 5 ns after a rising edge of pclk
+    @(pclk_sample);
+    #6.0;
+    presetn        = 1'b1;
+    t_presetn_rise = $realtime;
+    apb_abort      = 1'b0;
+    held_access(1'b0, A_CTRL, 32'd0);
+    held_access(1'b1, A_SPARE, ~spare_value);
+    held_access(1'b0, A_FILL, 32'd0);
+
+    @(negedge clk);
+    rst_n        = 1'b1;
+    t_rst_n_rise = $realtime;
+    first_access(KIND_CLK, 32'd0, 1'b1);
+    apb_read(A_SPARE, spare_value, 32'hFFFF_FFFF, 1'b0, rdata);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Streams
   // ---------------------------------------------------------------------------
@@ -954,6 +993,8 @@ module trig_tb;
         OP_SWEEP:       reset_sweep(a[1:0], a[2], int'(b), int'(c[31:16]), int'(c[15:0]));
         OP_HELD:        held_reset(a[1:0], real'(b));
         OP_WAIT:        repeat (int'(a)) @(posedge clk);
+        OP_TEST_MODE:   test_mode = a[0];
+        OP_RELEASE:     presetn_release(real'(a));
         OP_LABEL: begin
           label = $sformatf("%s", op[111:0]);
           while (label.len() > 0 && (label[0] == 8'h00 || label[0] == " "))
