@@ -28,9 +28,11 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/trig_top.toml --only lock,design,bench --out build/signoff/bench_trig_top
 
+# The committed cases must be what the generator writes from the committed model
 check-bench:
 	$(PYTHON) model/selftest.py
-	$(PYTHON) model/cases.py --check
+	$(PYTHON) model/cases.py
+	git diff --exit-code --stat -- tests/cases
 
 ci-function:
 	$(SIGNOFF) run signoff/trig_top.toml --only lock,design,bench,mutants --out build/signoff/ci_trig_top
@@ -42,9 +44,18 @@ ci-function:
 
 -include flow/flow.mk
 
-ci-early:
+TRIG_TOP_SYNTH := build/trig_top/results/1_synth.v
+
+# Early sign-off: the partition on its global placement, the top on its
+# synthesized netlist (which needs the partition's views, so the partition is
+# placed first)
+ci-early: ci-flow
+	$(MAKE) views-quad_fit synth-trig_top
 	$(SIGNOFF) run signoff/quad_fit.toml --early $(QUAD_FIT_PLACED) --out build/signoff/early_quad_fit
 	$(SIGNOFF) run signoff/trig_top.toml --early $(TRIG_TOP_SYNTH) --out build/signoff/early_trig_top
+
+ci-floorplan: ci-early
+	$(MAKE) fpcheck-quad_fit
 
 ci: check-bench ci-function ci-flow ci-early ci-floorplan
 

@@ -36,7 +36,7 @@ APB clock                          ``pclk``, 50 ns (20 MHz), asynchronous
 Scan shift clock                   ``clk`` and ``pclk``, 40 ns (25 MHz)
 Throughput                         one fit per quadrant per clock
 Segment-to-veto latency            19 clocks, fixed (limit 21)
-Roads per quadrant                 ``ROADS`` = 8 (section 12)
+Roads per quadrant                 ``ROADS`` = 4 (section 12)
 Modes                              ``func`` and ``shift``
 Memories                           2 x 256 x 32 line, 4 x 512 x 32 record
 =================================  =========================================
@@ -485,14 +485,31 @@ added to a candidate bus is added to all four and taken from the reserve.
 12 Size
 =======
 
-Table 10 gives the cell counts after synthesis, without scan or physical cells.
+The requirements estimate 17,000 cells per partition with 8 roads and 16,000 cells of the
+top's own logic. ``ROADS`` was set from the first synthesis of ``quad_fit`` at 8 roads, to
+the value within 4 to 12 that comes nearest 17,000 cells. Table 10 gives the counts of the
+flow's synthesis (delay-oriented mapping, before scan and physical cells); run records are
+kept in the runs table.
 
-=========================================  ============  ==========================
-Item                                       Cells         Run
-=========================================  ============  ==========================
-``quad_fit``, ``ROADS`` = 8 (first count)  pending       first synthesis
-``trig_top`` own logic                     pending       first synthesis
-=========================================  ============  ==========================
+==========================================  ==========  ==========  ==================
+Item                                        Cells       Cell area   Run
+==========================================  ==========  ==========  ==================
+``quad_fit``, ``ROADS`` = 8, first count    200,877     1.05 mm2    R02
+``quad_fit``, ``ROADS`` = 4, chosen         114,220     0.62 mm2    R03
+one ``qf_road``                             about 21k   0.10 mm2    R02
+``quad_fit`` without its roads              about 30k   0.20 mm2    R02
+``trig_top`` own logic                      41,632      0.44 mm2    T01
+==========================================  ==========  ==========  ==================
+
+``ROADS`` is 4, the lowest accepted value, and the partition is still 6.7 times the
+estimate. Each road forms four products of its inverse entries (16 bits) with its sums (up to
+19 bits) in two pipeline stages, and these take about 65% of a road. The shared part alone
+(drift correction of 12 segments, stereo choice, line sums, configuration) is larger than
+the estimate. The top's own logic is 2.6 times its estimate, mostly the two line fits, whose
+exact products take 18,800 cells each. Neither level is padded, and no function is cut. Mappings
+for area gave 40% to 60% fewer cells but missed the clock by 3 ns to 11 ns in one road at
+the slow corner, measured after synthesis, so the delay-oriented mapping is kept. The outlines follow from these counts
+(section 13).
 
 13 Floorplan and clocking
 =========================

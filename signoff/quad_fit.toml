@@ -63,6 +63,16 @@ driver  = "sky130_fd_sc_hd__buf_2"
 load_ff = 15.0
 
 # ---------------------------------------------------------------------------
+# Memories of the top, which the bench of the top level simulates around the partition
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ---------------------------------------------------------------------------
 # Scan inserted by the flow
 # ---------------------------------------------------------------------------
 

@@ -42,6 +42,37 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ---------------------------------------------------------------------------
+# Port budgets in shift mode, and of the scan ports, which the limits leave open
+# ---------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["seg_*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name     = ["l1_accept"]
+modes    = ["shift"]
+input_ns = [0.0, 5.9]
+
+[[timing.port]]
+name      = ["apb_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+[[timing.port]]
+name      = ["veto", "ro_*"]
+modes     = ["shift"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ---------------------------------------------------------------------------
 # SRAM pins whose Liberty slew limit no cell meets
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------------------
+# config.mk  ORFS settings of the quad_fit partition
+# ---------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR    := $(PROJECT_ROOT)/flow/quad_fit
+COMMON_DIR   := $(PROJECT_ROOT)/flow/common
+
+export COMMON_TCL_DIR = $(COMMON_DIR)
+
+export DESIGN_NAME     = quad_fit
+export DESIGN_NICKNAME = quad_fit
+export PLATFORM        = sky130hd
+
+# ---------------------------------------------------------------------------
+# Sources and constraints
+# ---------------------------------------------------------------------------
+
+# The file list comes from the design description. QUAD_FIT_FILES on the make
+# command line replaces it, for a run on another netlist of the same ports.
+QUAD_FIT_JSON  := $(PROJECT_ROOT)/designs/quad_fit.json
+QUAD_FIT_FILES ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(QUAD_FIT_JSON) 2>/dev/null)
+ifeq ($(strip $(QUAD_FIT_FILES)),)
+  $(error no RTL for quad_fit: $(QUAD_FIT_JSON) has no "files" list and QUAD_FIT_FILES is empty)
+endif
+export VERILOG_FILES = $(foreach file,$(QUAD_FIT_FILES),$(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file)))
+
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/quad_fit/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 11792
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+
+# Delay-oriented mapping at size: ABC's area script, which maps for delay,
+# without Yosys's own ABC pass and without the kit's full-adder map.
+export ABC_AREA       = 1
+export SYNTH_ARGS     = -noabc
+export ADDER_MAP_FILE =
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The core is sized from synthesis for 50% utilization with the scan flops
+# and taps counted (make size-quad_fit):
+#   core = (cell area + scan growth) / (0.50 - tap share)
+# Scan growth is each flop's area increase to its scan twin, and the taps
+# take 1.66% of the core under the kit's 14 um rule. At ROADS = 4 the first
+# synthesis gave 618,733 um2 of cells and 32,143 um2 of scan growth, so the
+# core needs 1.346 mm2: 301 rows (818.72 um) by 3,576 sites (1,644.96 um).
+# The core keeps 5.52 um (12 sites) at the sides and 5.44 um (2 rows) at top
+# and bottom for the pins and the grid's edge. The outline is R0 in all four
+# placements at the top.
+export DIE_AREA  = 0 0 1656.00 829.60
+export CORE_AREA = 5.52 5.44 1650.48 824.16
+
+export FOOTPRINT_TCL      = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_replace.tcl
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+# Timing-driven global placement runs repair_design on every virtual
+# iteration; at 114,000 cells that did not finish in 45 minutes. Synthesis
+# leaves +3 ns of slack, so placement runs on wire length and routability,
+# and timing is judged after detailed placement.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_2
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl
+
+# conb_1 next to some cells breaks npc.2: a site of space on each side.
+export PRE_DETAIL_PLACE_TCL  = $(COMMON_DIR)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl

@@ -1,0 +1,79 @@
+# ---------------------------------------------------------------------------
+# top.mk  Flow targets of the trig_top level
+# ---------------------------------------------------------------------------
+# Included by flow/flow.mk, whose orfs_level, views_level and image_level it
+# uses.
+
+TRIG_TOP_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/trig_top.json 2>/dev/null)
+
+# Partition views: those of the partition flow, unless QUAD_FIT_VIEWS names
+# another folder, which is then taken as it is
+QUAD_FIT_VIEWS  ?= $(BUILD_DIR)/quad_fit/views
+TRIG_TOP_VIEWS   = $(QUAD_FIT_VIEWS)/quad_fit.lef $(QUAD_FIT_VIEWS)/quad_fit_ss_100C_1v60.lib \
+                   $(QUAD_FIT_VIEWS)/quad_fit_ff_n40C_1v95.lib
+export QUAD_FIT_VIEWS
+
+trig_top_PREREQUISITES  = kit-views $(if $(filter $(BUILD_DIR)/quad_fit/views,$(QUAD_FIT_VIEWS)),views-quad_fit)
+trig_top_SYNTH_INPUTS   = $(filter-out rtl/quad_fit.sv rtl/qf_%.sv,$(TRIG_TOP_FILES)) $(if $(wildcard $(PROJECT_ROOT)/designs/trig_top.json),designs/trig_top.json) constraints/trig_top/func.sdc $(TRIG_TOP_VIEWS)
+trig_top_FLOORPLAN_INPUTS = flow/trig_top/floorplan.tcl flow/trig_top/tapcell.tcl flow/trig_top/pdn.tcl \
+                          flow/trig_top/scan_replace.tcl flow/common/scan.tcl
+trig_top_GP_INPUTS      = flow/trig_top/after_global_place.tcl flow/trig_top/scan_stitch.tcl flow/common/scan.tcl
+trig_top_PLACE_INPUTS   = flow/common/tie_padding.tcl flow/common/supply_connect.tcl
+trig_top_VIEW_SDC       = constraints/trig_top/func.sdc
+
+$(eval $(call orfs_level,trig_top))
+$(eval $(call image_level,trig_top))
+
+# The views must exist before their content is hashed
+$(BUILD_DIR)/trig_top/stamps/synth.hash: | $(trig_top_PREREQUISITES)
+
+# ---------------------------------------------------------------------------
+# Reports of the placed top
+# ---------------------------------------------------------------------------
+
+TRIG_TOP_RESULTS = $(BUILD_DIR)/trig_top/results
+
+# Timing of both modes at both corners, and one global route for overflow
+.PHONY: report-trig_top groute-trig_top
+report-trig_top: place-trig_top
+	for mode in func shift; do \
+	  $(call orfs_make,trig_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/trig_top/report.tcl \
+	    RUN_LOG_NAME_STEM=report_$$mode REPORT_SDC=$(PROJECT_ROOT)/constraints/trig_top/$$mode.sdc > /dev/null || exit 1; \
+	done
+	grep -h '^trig_top' $(BUILD_DIR)/trig_top/logs/report_func.log $(BUILD_DIR)/trig_top/logs/report_shift.log
+
+groute-trig_top: place-trig_top
+	$(call orfs_make,trig_top) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/trig_top/report.tcl \
+	  RUN_LOG_NAME_STEM=groute REPORT_SDC=$(PROJECT_ROOT)/constraints/trig_top/func.sdc GROUTE=1 > /dev/null
+	grep -h '^trig_top' $(BUILD_DIR)/trig_top/logs/groute.log
+
+# ---------------------------------------------------------------------------
+# Floorplan check
+# ---------------------------------------------------------------------------
+
+FPCHECK_DIR = $(BUILD_DIR)/fpcheck
+FPCHECK     = cd $(PROJECT_ROOT) && $(OPENROAD) -python -no_init -no_splash -exit scripts/check_floorplan.py
+
+.PHONY: fpcheck-trig_top fpcheck-quad_fit fpcheck-selftest
+fpcheck-trig_top: place-trig_top
+	$(FPCHECK) top --odb $(TRIG_TOP_RESULTS)/3_place.odb \
+	  --config flow/trig_top/config.mk --partition-config flow/quad_fit/config.mk \
+	  --partition-lef $(QUAD_FIT_VIEWS)/quad_fit.lef
+
+fpcheck-quad_fit: place-quad_fit
+	$(FPCHECK) partition --odb $(BUILD_DIR)/quad_fit/results/3_place.odb \
+	  --config flow/quad_fit/config.mk
+
+# The check must fail on the damaged copy of the placed top, in each check
+# that tests/floorplan/expected_failures.txt names
+fpcheck-selftest: place-trig_top
+	mkdir -p $(FPCHECK_DIR)
+	cd $(PROJECT_ROOT) && ODB_FILE=$(TRIG_TOP_RESULTS)/3_place.odb BAD_ODB=$(FPCHECK_DIR)/damaged.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/floorplan/damage_top.tcl > $(FPCHECK_DIR)/damage.log 2>&1
+	! ($(FPCHECK) top --odb $(FPCHECK_DIR)/damaged.odb \
+	  --config tests/floorplan/bad_top_config.mk --partition-config flow/quad_fit/config.mk \
+	  --partition-lef $(QUAD_FIT_VIEWS)/quad_fit.lef > $(FPCHECK_DIR)/selftest.log 2>&1)
+	cat $(FPCHECK_DIR)/selftest.log
+	grep -v '^#' $(PROJECT_ROOT)/tests/floorplan/expected_failures.txt | while read -r check; do \
+	  grep -q "^FAIL  $$check " $(FPCHECK_DIR)/selftest.log || { echo "fpcheck-selftest: '$$check' did not fail"; exit 1; }; \
+	done
