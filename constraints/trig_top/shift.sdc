@@ -21,6 +21,18 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: synchronizers bypassed, so the reset ports reach every register
 set_case_analysis 1 [get_ports test_mode]
 
+# The partition's registers are at most 16 bits wide and its read data is
+# zero-extended, so cfg_rdata[31:16] are tied low inside it and its timing
+# view has no arc to them. Holding them at 0 here keeps the readback
+# registers they feed from counting as unclocked endpoints.
+set tied_readback {}
+foreach quadrant {0 1 2 3} {
+  for {set bit 16} {$bit < 32} {incr bit} {
+    lappend tied_readback "u_quad$quadrant/cfg_rdata\[$bit\]"
+  }
+}
+set_case_analysis 0 [get_pins $tied_readback]
+
 # ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------
