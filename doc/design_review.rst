@@ -51,12 +51,12 @@ run that covers it. Table 1 lists them.
      - serious
      - ``run`` bit; tables, memories and delay written only with ``run`` 0, else
        ``apb_pslverr`` and no change; port 1 disabled while ``run`` is 0 (spec 9).
-     - bench run ``test=config``
+     - bench run ``test=registers``
    * - DR-5
      - Unloaded line memory after reset puts X on ``veto``.
      - serious
      - ``veto`` held at 0 while ``run`` is 0; valid pipeline reset (spec 7).
-     - bench run ``test=config``; four-state simulation from reset
+     - bench run ``test=directed``; four-state simulation from reset (not built yet)
    * - DR-6
      - After ``rst_n`` the record pointer restarts and an accept reads records from before the
        reset; ``D`` = 0 or 512 reads the word being written.
@@ -79,17 +79,19 @@ run that covers it. Table 1 lists them.
      - Outlines sized with no margin for taps, scan and repair.
      - serious
      - Outlines derived from the first synthesis with scan flops and taps counted.
-     - floorplan check script in CI (utilization)
+     - floorplan check script in CI (utilization of the placed partition)
    * - DR-10
      - The record memory column left no room for pins on the east and west edges.
      - serious
      - 40 um on every side with pins; one memory may move into the spine.
-     - top global route overflow; floorplan check script (keep-outs, orientation)
+     - top global route overflow and the floorplan check on the placed top (not run on
+       the partition's final outline yet)
    * - DR-11
      - No top-level rows west of the partitions for the segment port buffers.
      - serious
      - Partition column starts at about x = 50 with a strip of top rows at least 14 um wide.
-     - electrical check (buffer at every port), hold at the fast corner; floorplan check script
+     - electrical check (buffer at every port), hold at the fast corner; floorplan check on
+       the placed top (not run on the partition's final outline yet)
    * - R2-1
      - Adding the line sums of opposite quadrants with one sign cancels a cosmic's offset from
        the beamline; a model written from the same sentence agrees with the RTL.

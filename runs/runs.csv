@@ -1,0 +1,10 @@
+run,level,netlist,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,commit,result
+R01,quad_fit,flow shakedown netlist (not the design),detailed placement,-4.45,-380.6,n/a,n/a,n/a,492000,28300,cb6b943 scripts,flow runs end to end: synth 0:52 floorplan 1:10 gp 4:46 repair 1:05 dp 1:39 at 4 threads
+R02,quad_fit,RTL ROADS=8,synthesis,+3.02 (ideal wires),n/a,n/a,n/a,n/a,n/a,200877,2547b7b with ROADS=8,1.05 mm2 of cells; ROADS set to 4
+R03,quad_fit,RTL ROADS=4,global placement,n/a,n/a,n/a,n/a,n/a,491000,114220,f26131a,GPL-0301 utilization 154.8% in 750 x 670 um; outline derived from synthesis
+R04,quad_fit,RTL ROADS=8,resize (stopped),-31 (unrepaired),n/a,n/a,n/a,n/a,2260000,200877,2547b7b with ROADS=8,timing-driven repair unfinished after 45 min; stopped
+R05,quad_fit,RTL ROADS=4,detailed placement,-5.790,-1161.96,-0.232 (ss),n/a,n/a,1346000,129152 placed,cb6b943,52% utilization; worst paths are road-table selects behind 7 one-drive buffers
+R06,quad_fit,R05 database,setup repair after placement,-5.615,-8539.57 (scan_en free),n/a,n/a,n/a,1346000,129152 placed,28b1c0c,repair_timing cannot shorten the buffer chains; RTL change needed
+T01,trig_top,RTL with a 750 x 670 stand-in partition view,detailed placement,+1.228,0.000,+0.072 (ff),n/a,n/a,L core 3150 x 3360,41632 synthesized,cb6b943,flow and floorplan exercised; not a result of the design because the partition outline is now 1656 x 830
+M01,trig_top,RTL,mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,f26131a,25 of 30 and control passed; survivors answered with directed tests
+M02,trig_top,RTL,mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b223add,27 of 30 (bar 26) and 18 of 20 (bar 14)
