@@ -9,7 +9,6 @@ module qf_input (
 
   output logic [7:0][13:0]    phi_p2,
   output logic [7:0]          valid_p2,
-  output logic [7:0]          valid_p3,
   output logic [7:0][13:0]    phi_p5,
   output logic [7:0]          valid_p5,
   output logic [7:0][13:0]    phi_p6,
@@ -132,7 +131,6 @@ module qf_input (
 
   assign phi_p2          = segment_phi_p2[7:0];
   assign valid_p2        = segment_valid_p2[7:0];
-  assign valid_p3        = axial_valid[3];
   assign phi_p5          = axial_phi[5];
   assign valid_p5        = axial_valid[5];
   assign phi_p6          = axial_phi[6];

@@ -9,7 +9,6 @@ module qf_road (
 
   input  logic [7:0][13:0]       phi_p2,
   input  logic [7:0]             valid_p2,
-  input  logic [7:0]             valid_p3,
   input  logic [7:0][13:0]       phi_p5,
   input  logic [7:0]             valid_p5,
   input  logic [7:0][13:0]       phi_p6,
@@ -70,6 +69,8 @@ module qf_road (
   // P4 sums and inverse lookup
   // ---------------------------------------------------------------------------
   // x is 5, 7 and 9 for A1 to A3
+  // The hit mask is registered from P2, so the road table's selects stay out
+  // of the inverse lookup
   logic [3:0]         mask_p3;
   logic signed [15:0] q1;
   logic signed [15:0] q2;
@@ -77,9 +78,11 @@ module qf_road (
   logic signed [15:0] sum1;
   logic signed [17:0] sum2;
 
-  always_comb begin
-    for (int L = 0; L < 4; L++) begin
-      mask_p3[L] = valid_p3[2 * L + select[L]];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mask_p3 <= '0;
+    end else begin
+      mask_p3 <= hit_p2;
     end
   end
 

@@ -59,7 +59,6 @@ module quad_fit #(
   // ---------------------------------------------------------------------------
   logic [7:0][13:0] phi_p2;
   logic [7:0]       valid_p2;
-  logic [7:0]       valid_p3;
   logic [7:0][13:0] phi_p5;
   logic [7:0]       valid_p5;
   logic [7:0][13:0] phi_p6;
@@ -78,7 +77,6 @@ module quad_fit #(
     .dscale          (dscale),
     .phi_p2          (phi_p2),
     .valid_p2        (valid_p2),
-    .valid_p3        (valid_p3),
     .phi_p5          (phi_p5),
     .valid_p5        (valid_p5),
     .phi_p6          (phi_p6),
@@ -108,7 +106,6 @@ module quad_fit #(
       .inverse       (inverse),
       .phi_p2        (phi_p2),
       .valid_p2      (valid_p2),
-      .valid_p3      (valid_p3),
       .phi_p5        (phi_p5),
       .valid_p5      (valid_p5),
       .phi_p6        (phi_p6),

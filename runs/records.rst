@@ -66,8 +66,31 @@ synthesized buffer tree is too deep. A setup repair on the placed database (R06,
 ``flow/common/place_repair.tcl`` with the flow constraints, where ``scan_en`` is free) resized
 650 cells and left WNS at -5.615 ns (``RSZ-0062 Unable to repair all setup violations``).
 
-The fix belongs in the RTL: registered copies of the road selects per layer, or the inverse
-lookup moved one stage later with its own register. The target of -0.59 ns is not met.
+The fix belongs in the RTL.
+
+R07: road mask registered from P2
+=================================
+
+Each road's hit mask at P3 was formed again from the road table's selects and the P3 valid
+bits, so the selects reached the inverse lookup. The mask is now the road's P2 hit mask,
+registered (same value, since the P3 valid bits are the P2 ones one clock later; the bench
+passes unchanged). Same flow and settings as R05::
+
+   RESULT func ss_100C_1v60 wns -3.160
+   RESULT func ss_100C_1v60 tns -483.40
+   RESULT func ss_100C_1v60 hold_wns -0.396
+
+===========  ===========  ===========
+Figure       R05          R07
+===========  ===========  ===========
+WNS (ns)     -5.790       -3.160
+TNS (ns)     -1,161.96    -483.40
+utilization  52%          51%
+===========  ===========  ===========
+
+The worst paths are now the P5 products of an inverse entry with the low half of a sum
+(``inv01_p4`` to ``a_low``), about 3 ns over. The target of -0.59 ns is not met; the next step
+is a third split of the products or a faster adder at P5.
 
 M01 and M02: mutants of the top-level bench
 ===========================================

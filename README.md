@@ -20,8 +20,8 @@ Each figure names the run that made it; `runs/runs.csv` lists the runs and
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| main clock | 11.792 ns at ss_100C_1v60 | partition placed: WNS -5.790 ns, TNS -1,162 ns (not met) | R05, cb6b943 |
-| placed WNS within 5% of the period | no worse than -0.59 ns | -5.790 ns partition; top not placed on the real partition | R05 |
+| main clock | 11.792 ns at ss_100C_1v60 | partition placed: WNS -3.160 ns, TNS -483 ns (not met) | R07 (see runs.csv) |
+| placed WNS within 5% of the period | no worse than -0.59 ns | -3.160 ns partition; top not placed on the real partition | R07 |
 | segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL) | bench `test=workload`, b223add |
 | throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL) | bench `test=workload`, b223add |
 | cells per partition (estimate) | about 17,000 | 114,220 at ROADS = 4 | R03, f26131a |
@@ -53,9 +53,9 @@ Open:
   17,000 estimate, and the top's own logic 41,632 against 16,000. The road fit's exact
   products and the delay-oriented mapping make them large. Section 12 of the specification
   gives the counts.
-- Partition timing at placement: WNS -5.790 ns at ss, on the road table's select buffers into
-  the inverse lookup (R05). A repair on the placed database did not fix it (R06). The cause
-  is in the RTL and is not changed yet.
+- Partition timing at placement: WNS -3.160 ns at ss (R07), on the P5 products of each road.
+  The first placement gave -5.790 ns on the road table's selects (R05), which a repair could
+  not fix (R06); registering the road's hit mask from P2 removed that path (R07).
 - Top level: placed only on a stand-in partition view of the old outline (T01). The die must
   grow to hold four 1,656 x 830 um partitions; this is not done.
 - Not run yet: clock trees, routing, GDS, the full sign-off, flat timing, scan shift
