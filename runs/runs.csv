@@ -8,4 +8,4 @@ R06,quad_fit,R05 database,setup repair after placement,-5.615,-8539.57 (scan_en 
 T01,trig_top,RTL with a 750 x 670 stand-in partition view,detailed placement,+1.228,0.000,+0.072 (ff),n/a,n/a,L core 3150 x 3360,41632 synthesized,cb6b943,flow and floorplan exercised; not a result of the design because the partition outline is now 1656 x 830
 M01,trig_top,RTL,mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,f26131a,25 of 30 and control passed; survivors answered with directed tests
 M02,trig_top,RTL,mutants,n/a,n/a,n/a,n/a,n/a,n/a,n/a,b223add,27 of 30 (bar 26) and 18 of 20 (bar 14)
-R07,quad_fit,RTL ROADS=4 with the road mask registered from P2,detailed placement,-3.160,-483.40,-0.396 (ss),n/a,n/a,1346000,placed 51%,this commit,the road-table selects left the inverse lookup; worst paths now the P5 products (inverse entry x sum)
+R07,quad_fit,RTL ROADS=4 with the road mask registered from P2,detailed placement,-3.160,-483.40,-0.396 (ss),n/a,n/a,1346000,placed 51%,bcf5a61,the road-table selects left the inverse lookup; worst paths now the P5 products (inverse entry x sum)
