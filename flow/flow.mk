@@ -47,7 +47,7 @@ kit-views: $(KIT_DIR)/stamps/views.done
 # after placement (BACKEND_SECTIONS), which must hold only their settings.
 
 SECTION          := $(COMMON_DIR)/config_section.sh
-BACKEND_SECTIONS := "Clock tree" "Global routing" "Detailed routing" "Finishing"
+BACKEND_SECTIONS := "Clock tree" "Global routing" "Detailed routing" "Repair after routing" "Finishing"
 
 level_dir = $(abspath $(or $($(1)_BUILD_DIR),$(BUILD_DIR)/$(1)))
 orfs_dirs = RESULTS_DIR=$(call level_dir,$(1))/results LOG_DIR=$(call level_dir,$(1))/logs \
@@ -133,7 +133,12 @@ $$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts.hash FORCE
 $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt.hash FORCE
 	@$$(call backend_stamp,$$@,-u $$<,Detailed routing,$$($(1)_ROUTE_INPUTS),$(1))
 
-$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route.hash FORCE
+$$($(1)_STAMPS)/eco.hash: $$($(1)_STAMPS)/route.hash FORCE
+	@$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
+	  $$(call backend_stamp,$$@,-u $$<,Repair after routing,$$($(1)_ECO_INPUTS),$(1)), \
+	  cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$<)
+
+$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/eco.hash FORCE
 	@$$(call backend_stamp,$$@,-u $$<,Finishing,$$($(1)_FINAL_INPUTS),$(1))
 
 $$($(1)_STAMPS)/cts.done: $$($(1)_STAMPS)/cts.hash
@@ -148,19 +153,32 @@ $$($(1)_STAMPS)/grt.done: $$($(1)_STAMPS)/grt.hash | $$($(1)_STAMPS)/cts.done
 
 $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.done
 	$$(call orfs_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'Number of violations|ANT-0002' $(call level_dir,$(1))/logs/5_2_route.log | tail -2
+	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_3_routed.odb
 	touch $$@
 
-$$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.hash | $$($(1)_STAMPS)/route.done
+# Repair on the routed database (flow/common/eco.tcl) when the level's
+# config.mk has the section, else the routed database goes on as it is.
+$$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
+	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
+	  $$(call orfs_make,$(1)) run RUN_SCRIPT=$(COMMON_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
+	  grep -E '^RESULT|^eco:' $(call level_dir,$(1))/logs/5_4_eco.log && \
+	  cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_RESULTS)/5_route.odb, \
+	  cp $$($(1)_RESULTS)/5_3_routed.odb $$($(1)_RESULTS)/5_route.odb)
+	touch $$@
+
+$$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.hash | $$($(1)_STAMPS)/eco.done
 	$$(call orfs_make,$(1)) do-finish do-gds
 	mkdir -p $$($(1)_FINAL)
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_FINAL)/$(1).odb
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
 	touch $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1):   $$($(1)_STAMPS)/cts.done
 grt-$(1):   $$($(1)_STAMPS)/grt.done
 route-$(1): $$($(1)_STAMPS)/route.done
+eco-$(1):   $$($(1)_STAMPS)/eco.done
 final-$(1): $$($(1)_STAMPS)/final.done
 endef
 
@@ -253,6 +271,8 @@ quad_fit_CTS_INPUTS       = flow/quad_fit/cts.tcl flow/common/tie_padding.tcl fl
 quad_fit_GRT_INPUTS       = flow/quad_fit/route.tcl flow/common/antenna_repair.tcl \
                             flow/common/tie_padding.tcl flow/common/slack_report.tcl
 quad_fit_ROUTE_INPUTS     =
+quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/tie_padding.tcl flow/common/slack_report.tcl \
+                            constraints/quad_fit/flow.sdc constraints/quad_fit/func.sdc
 quad_fit_FINAL_INPUTS     =
 quad_fit_VIEW_SDC         = constraints/quad_fit/func.sdc
 

@@ -219,6 +219,32 @@ must be made faster (or its slew repair done before routing with margin). Detail
 of this database (R13) reached 70% of its first iteration with 24,496 violations in 12
 minutes and was stopped to free the machine. The partition has no routed database yet.
 
+R14: global route with lower reserves on met1 and met2
+=======================================================
+
+To shorten the detours that R12's reserves forced, the R11 database was routed globally with
+reserves of 0.20 on met1 and met2 (0.10 on met3 and met4). Global routing left no overflow
+and took 26 minutes at 4 threads, pin access included, and the five antenna rounds took 4
+minutes with 5,226 diodes, since the incremental routes met no congestion. Timing on
+global-route parasitics, without repair::
+
+   wns max -1.53   tns max -220.33   max slew violation count 38   max cap violation count 13
+
+The worst path runs from ``u_select/stereo_dphi_p9[25]`` to ``u_stereo/good_p10[1]``: the
+register drives 0.11 pF across the module boundary (1.30 ns) ahead of the stereo z product,
+range clamp and limit compare. The clock port itself missed the slew limit (1.57 ns against
+1.50 ns), because the tree's root buffers stood in the middle of their sinks and the port's
+buf_2 model drove 0.21 pF to them. Detailed routing at 4 threads did not converge::
+
+   iteration 0   87,923 violations   43 min
+   iteration 1   67,898 violations   41 min
+   iteration 2   66,757 at 70%       (stopped when the session ended)
+
+With met1 at 60% and met2 at 58% of their larger capacity, the router found too little
+room on the lower layers, against 24,496 violations at 70% of iteration 0 in R13 with the
+higher reserves. The reserves of ``flow/quad_fit/route.tcl`` stay at 0.45, 0.35, 0.10 and
+0.10, and the timing loss is met by a larger margin before routing (R15).
+
 T02: top level on the real partition view (in progress)
 =======================================================
 

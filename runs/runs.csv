@@ -16,4 +16,5 @@ R10,quad_fit,RTL 471cbc4,setup repair after placement (flow stage),-0.094,-0.34,
 R11,quad_fit,R10 database,clock tree with repair,+0.038,0.00,+0.101 (ff),n/a,n/a,1346000,468 clock buffers and 320 hold buffers,d14694c,before repair -0.519 ns and hold -0.398 ns at ss; seg input registers skew 0.323 ns at ss over the 0.30 ns group limit
 R12,quad_fit,R11 database,global route without incremental repair,-5.072,-616.03,-0.070 (ff),0,n/a,1346000,6386 antenna diodes in 5 rounds,d14694c,no overflow; met1 71% used; 96 min mostly antenna rounds; long detoured cfg readback nets unbuffered (5.4 ns slew)
 R13,quad_fit,R12 database,detailed route (stopped),n/a,n/a,n/a,0,24496 (iteration 0 at 70%),1346000,n/a,d14694c,stopped to free the machine for CI; no routed database yet
+R14,quad_fit,R11 database,global route with met1 and met2 reserves of 0.20 then detailed route (stopped),-1.528,-220.33,n/a,0,67898 (after iteration 1),1346000,5226 antenna diodes in 5 rounds,6060f79 with met1/met2 reserves 0.20,GRT 26 min (antenna 4 min); 38 slew and 13 cap misses incl. the clk port (1.57 ns); DRT at 4 threads 87923 then 67898 violations after 43 and 41 min; not converging; stopped when the session ended
 T02,trig_top,RTL with the real partition view (placed views of R10's outline),setup repair after placement,-1.994,-192.5,n/a,1451 (placement at density 0.60),n/a,L die 5779.44 x 3538.72 (notch from 3467.48 2124.32),41632 synthesized,d14694c,timing-driven placement; worst u_pair_a residual_large_t6 (line residual); placement settings still under trial

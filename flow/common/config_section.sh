@@ -7,7 +7,8 @@
 # The first form prints the settings from the title to the next ruled title,
 # without comments and blank lines, and fails when the title is missing, so
 # that a stage's hash never rests on an empty section. The second prints the
-# file without the sections named.
+# settings of the file outside the sections named. Comments and blank lines
+# are left out of both, so that a comment never reruns a stage.
 set -euo pipefail
 
 config=$1
@@ -19,7 +20,7 @@ if [ "$1" = "-x" ]; then
   awk -v titles="$titles" '
     BEGIN { count = split(titles, list, "\n"); for (i = 1; i <= count; i++) skip[list[i]] = 1 }
     previous ~ /^# -+$/ && /^# / { outside = (substr($0, 3) in skip) }
-    !outside { print }
+    !outside && !/^[ \t]*(#|$)/ { print }
     { previous = $0 }
   ' "$config"
   exit 0

@@ -142,6 +142,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # ---------------------------------------------------------------------------
+# Repair after routing
+# ---------------------------------------------------------------------------
+
+# Setup and hold repair on extracted parasitics, then detailed routing of
+# the changed nets (flow/common/eco.tcl).
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
+
+# ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed database
+# ---------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_routed.odb 5_route.sdc
+source $::env(COMMON_TCL_DIR)/slack_report.tcl
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics
+# Each flow corner gets the extraction rules of its own corner, slow with
+# the maximum and fast with the minimum RC.
+proc extract_corners {} {
+  set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_corners
+report_corner_slack eco_routed
+
+# Cells before the repair
+set block [ord::get_db_block]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Parasitics of the nets that the repair changes are estimated from the
+# placement until they are routed again.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+
+# Legalization of the new and resized cells only
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
+    }
+  }
+}
+source $::env(COMMON_TCL_DIR)/tie_padding.tcl
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rewired 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rewired wires removed"
+global_route -end_incremental
+
+# Routing, fill and supplies
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Timing on the new wires
+extract_corners
+report_corner_slack eco
+
+write_db $::env(RESULTS_DIR)/5_route_eco.odb
