@@ -46,6 +46,7 @@ ci-function:
 include flow/common/clock_report.mk
 include tb/netlist/netlist.mk
 include tb/netlist/bench_netlist.mk
+include scripts/bus_report.mk
 
 TRIG_TOP_SYNTH := build/trig_top/results/1_synth.v
 

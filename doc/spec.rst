@@ -516,64 +516,200 @@ the slow corner, measured after synthesis, so the delay-oriented mapping is kept
 13 Floorplan and clocking
 =========================
 
-13.1 Floorplan
+13.1 Die and core
+-----------------
+
+The die is an L whose northeast notch, 40% of the width by 40% of the height, holds the
+chip's link serializer. The four ``quad_fit`` placements stand in a column in the west arm,
+the top's own logic fills the spine east of the column and the south arm, and the record
+memories stand in a column below the notch.
+
+The height follows from the partition column. Four partitions of 829.60 um and three
+channels of 40.80 um make a column of 3,440.80 um. One met5 strap pitch (27.20 um) of rows
+lies between the column and the core edge at each end, and the core edge lies 21.76 um
+inside the die, so
+
+.. code-block:: text
+
+   H = 3,440.80 + 2 * 27.20 + 2 * 21.76 = 3,538.72 um
+
+The width follows from the utilization target ``u`` of 44%, counted on the L core inside
+the ring with the partitions and memories at their outlines and the tap cells included.
+The taps take a share ``t`` of the rows, and the rows cover the L core less the area ``K``
+where the macros, their keep-outs and the channels leave none. The L core is the die's
+outline moved inwards by the ring's outer edge, ``d`` = 15.5 um, and its area ``A``
+follows from
+
+.. code-block:: text
+
+   u * A = M + C + G + t * (A - K)
+   A     = (M + C + G - t * K) / (u - t)
+   A     = 0.84 * W * H - 2 * d * (W + H) + 4 * d^2
+
+Table 11 gives the terms from the synthesis of ``trig_top`` on the partition's views, and
+the result. The width is rounded to the site grid.
+
+=====  ===============================================================  ===============
+Term   Content                                                          Value
+=====  ===============================================================  ===============
+M      four partitions (1,656.00 x 829.60 um), two line memories and    7,014,849 um2
+       four record memories, at their outlines
+C      cell area of the top's own logic, 41,622 cells                   247,790 um2
+G      growth of its 3,120 flops into their scan twins                  19,541 um2
+t      tap share of the rows under the kit's 14 um rule                 1.68%
+K      macros, keep-outs and channels, where there are no rows          7,934,581 um2
+A      L core inside the ring                                           16.894 mm2
+W      die width                                                        5,779.44 um
+=====  ===============================================================  ===============
+
+The notch's inner corner is rounded to the site and row grids at x = 3,467.48 um and
+y = 2,124.32 um, so the notch is 40.0% of each side. The macros alone take 41.5% of the L
+core, so the top's own cells are spread thinly over the spine and the south arm.
+
+13.2 Placement of the objects
+-----------------------------
+
+The floorplan follows the data flow from the west edge to the notch. Table 12 gives the
+objects, in microns from the die's lower left corner. Every macro is placed by
+``flow/trig_top/floorplan.tcl`` from the partition's LEF and the memories' LEFs.
+
+=========================  ====================================================================
+Object                     Placement
+=========================  ====================================================================
+Die                        L with corners (0, 0), (5,779.44, 0), (5,779.44, 2,124.32),
+                           (3,467.48, 2,124.32), (3,467.48, 3,538.72) and (0, 3,538.72)
+Core                       the L moved 20.24 um (x) and 21.76 um (y) inwards
+``quad_fit``               R0 at x = 50.60, ``u_quad3`` to ``u_quad0`` at y = 48.96, 919.36,
+                           1,789.76 and 2,660.16
+Channels                   40.80 um between partitions, blocked for cells, supply straps only
+Port buffer strip          top-level rows 30.36 um wide between the core edge and the column
+Bus corridor               200 um of the spine next to the column, free of macros, where the
+                           candidate, configuration and scan buses run north and south
+Line memories              R0 at x = 1,946.72, ``u_pair_a`` at y = 1,907.90 beside ``u_quad1``
+                           and ``u_pair_b`` at y = 1,038.50 beside ``u_quad2``
+Pair units                 boxes 1,100 um wide from x = 1,946.72 on the ``dout1`` side of their
+                           line memory, ``u_pair_b`` between the two memories' keep-outs
+                           (y = 1,481 to 1,863) and ``u_pair_a`` as tall above memory A
+                           (y = 2,350 to 2,732)
+Z histogram                x = 2,471.5 to 2,871.5 and y = 1,907.90 to 2,305.40, between the
+                           pair boxes east of memory A's keep-out
+``veto_form``              x = 3,292.5 to 3,442.5 and y = 2,124.32 to 2,374.32, under the veto
+                           pins at the L's inner corner
+Spine                      the rest of the top's own logic from the corridor to x = 3,467.48,
+                           chiefly configuration and the APB slave
+Record memories            R0 at x = 5,040.68, ``u_mem0`` to ``u_mem3`` at y = 1,626.66,
+                           1,136.76, 646.86 and 156.96, 73.36 um apart
+Record logic strip         x from 3,467.48 to 5,000.68 below the notch
+Notch                      free of cells and of the core's metal on every layer
+=========================  ====================================================================
+
+Each line memory's ``addr1`` pins lie midway between the candidate pins of the two quadrants
+that its pair unit serves, because the hit masks drive ``addr1`` straight from the
+partitions. In R0 the line memory's ``dout1`` and ``clk1`` face north, ``addr1`` faces east
+and south, and the load port faces the column. The record memories' write port and ``clk0``
+face the record logic strip, and ``dout1`` faces the readout edge. The candidate buses of
+quadrants 0 and 3 run in the bus corridor on the top's own met2 to met4, so ``quad_fit`` has
+no feedthrough. Partitions route on met1 to met4 and the top adds met5.
+
+Global placement is driven by wire length at a target density of 0.40. It strings each pair
+unit's pipeline between anchors millimetres apart (candidate pins, line memory, record
+strip, veto corner), so the flow then moves each unit into its box. The cells keep the
+placer's order and are spread evenly over the box, in strips of ten rows that each hold an
+equal share of the unit's cell area. The boxes hold 0.42 mm2 each, of which the unit's cells
+take about a quarter before repair. The z histogram, which reads the pair units' receive
+registers directly, is spread the same way over 400 x 398 um east of line memory A's
+keep-out, and ``veto_form`` over 150 x 250 um under the veto pins. Every register loaded
+straight from a memory's ``dout`` pin is placed just outside the keep-out at that pin, and
+every register that drives one partition's configuration pin, or loads from its read data,
+beside that pin.
+
+Each segment pin faces its partition's ``seg`` pin on the same met3 track. The veto pins
+stand 13.8 um apart on the notch's west-facing edge just above the inner corner, and the
+readout pins are spread over the notch's south-facing edge above the record logic strip.
+The south edge carries the partitions' scan ports next to the column, then APB, the clocks,
+the resets, the test controls and the top's own scan chains under the spine, and
+``l1_accept`` under the record logic strip.
+
+13.3 Keep-outs
 --------------
 
-The floorplan follows the data flow from the west edge to the notch. The die is an L whose
-northeast notch, 40% of the width by 40% of the height, holds the chip's link serializer.
-Table 11 gives the main objects.
+Every memory side carries pins, so every memory keeps at least 40 um clear on each side,
+and the record memories stand at least 60 um apart and 40 um clear of the ring. The macros
+are also placed on the grids of the rows and of the supply straps, because pdngen leaves
+out a via wherever a strap covers the end of another shape only in part. Table 13 gives the
+rules.
 
-=============================  ==============================================================
-Object                         Placement
-=============================  ==============================================================
-``quad_fit``                   four placements, R0, in a column at x = 50 um, ``u_quad0``
-                               northmost, 40 um channels that hold only supply straps
-Port buffer strip              top-level rows between the ring and the partition column,
-                               where the segment ports' buffers sit
-Spine                          the top's own logic east of the partitions: pair units, veto
-                               former, configuration, APB slave
-Line memories                  ``u_pair_a`` east of ``u_quad1``, ``u_pair_b`` east of
-                               ``u_quad2``, each midway between its two quadrants
-Record memories                a column below the notch, 60 um apart, 40 um clear of the
-                               ring, with the record logic strip to their west
-Notch                          free of cells and of the core's metal on every layer
-=============================  ==============================================================
+===========================================  ================================================
+Rule                                         Reason
+===========================================  ================================================
+column pitch a whole number of met5 strap    every partition sits alike on the rows and on
+pitches (870.40 um, 32 pitches)              the straps
+every memory's top edge 0.8 um above a       the kit's memories route cleanly there, and
+multiple of 6.9 um                           not with the edge 2.5 or 3.6 um above it
+every keep-out edge across the rows          each met4 strap ends on a whole rail, and no
+halfway between two met5 straps              met5 strap lies at the edge of a keep-out
+no met5 strap over the end of a macro's      every strap that crosses a macro's supply pin
+met4 supply pin                              gets its whole via
+===========================================  ================================================
 
-Every macro side that carries pins keeps 40 um of routing space. The candidate buses of
-quadrants 0 and 3 run north-south in the spine on the top's own met2 to met4, so
-``quad_fit`` has no feedthrough. Partitions route on met1 to met4 and the top adds met5.
+Each keep-out is therefore the 40 um halo, widened across the rows to the next line between
+two straps, and is blocked for cells. It is 20.40 um at each end of a partition, 43.34 to
+48.76 um below and above the line memories and 46.80 to 53.46 um at the record memories.
 
-13.2 Clocks
+13.4 Power grid
+---------------
+
+The ring follows the L 3.5 um inside the die edge, ``VGND`` outside ``VPWR``, each 5 um wide
+with 2 um between them, on met4 along the vertical sides and met5 along the horizontal ones.
+The rows have met1 rails. Where the top has rows, met4 straps of 1.6 um run at the
+partition's own pitch of 27.14 um. Straps of 1.6 um on met5 run over the whole core at
+27.20 um, ten rows, and join the partitions and the memories at their met4 supply pins. The
+top is fed at its ring on the south and west edges (section 14).
+
+13.5 Clocks
 -----------
 
-``clk`` enters on the south edge below the spine. A trunk runs up the spine with taps at each
-partition's ``clk`` pin, the pair units, the line memories and a branch east to the record
-strip. Each partition's tap is early by the partition's own insertion delay, taken from its
-timing view, so that the partition's port registers and the top's receive registers see the
-same arrival. Memory clock pins hang on the register tree. ``pclk`` has its own small tree
-in the south of the spine.
+``clk`` enters on the south edge below the spine. The tree builder makes two trees from the
+root: a macro tree to the four partitions' ``clk`` pins and a register tree to the top's own
+registers. It balances them by the partitions' own insertion delay, so that each partition's
+pin is tapped early by that delay and the partitions' registers and the top's registers are
+clocked together. The partition's insertion from its ``clk`` pin to the mean of its
+registers is 2.90 ns at ss_100C_1v60 and 1.17 ns at ff_n40C_1v95, measured on its tree.
+The memories' clock pins are taken off the clock net before the tree is built and joined
+to the leaf of the register tree nearest each pin afterwards, because the tree builder
+would otherwise put them on the macro tree, well ahead of the registers that capture their
+read data. ``pclk`` has its own small tree in the south of the spine. The constraints are
+read again once the tree exists, so that the port budgets count from the registers' mean
+arrival.
 
-13.3 Partition port budgets
+13.6 Partition port budgets
 ---------------------------
 
-The partition's budgets come from the top floorplan. Table 12 gives them, counted from the
-mean clock arrival at the partition's registers.
+The partition's budgets come from the top floorplan. Table 14 gives them, counted from the
+mean clock arrival at the partition's registers. The figures measured on the placed top are
+taken at ss_100C_1v60 with placement parasitics and the 5% derates.
 
 =================  ==========  ================================================================
 Ports              Budget      Derivation
 =================  ==========  ================================================================
-``seg``            input       4.7 ns at the top's pins, plus a port buffer and at most 60 um
-                   5.3 ns      of wire through the strip (0.6 ns at the slow corner)
-``cand``           output      the longest run is quadrant 0 to ``u_pair_a``, about 1,100 um
-                   4.0 ns      with repeaters (2.5 ns), plus the line memory's address setup
-                               with its 10% derate (1.5 ns)
+``seg``            input       4.7 ns at the top's pins, plus the port's driver, a port buffer
+                   5.4 ns      and 50.6 um of wire across the strip (latest arrival measured
+                               5.37 ns)
+``cand``           output      the longest runs are quadrant 2 to ``u_pair_a`` and quadrant 3
+                   7.5 ns      to ``u_pair_b``, up to 1,650 um with repeaters, into the
+                               intercept difference that ``pair_fit`` forms ahead of its
+                               receive register (measured 6.9 ns placed and 7.5 ns on the
+                               tree, where the capture clock's own skew is counted)
 ``cfg_*`` in       input       from a register station beside the partition (clock-to-output
                    2.0 ns      and 200 um of wire)
-``cfg_rdata``      output      into that station
+``cfg_rdata``      output      into that station (measured 0.47 ns)
                    2.0 ns
 ``scan_in``,       40 ns       shift mode only, 5 ns each way
 ``scan_out``       period
 =================  ==========  ================================================================
+
+The partition's ``cand`` register drives its pins directly, so it meets its share of the
+cycle, 3.9 ns after the uncertainty, with its own clock-to-output of about 2.2 ns.
 
 14 Power
 ========

@@ -157,12 +157,16 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 	cp $$($(1)_RESULTS)/5_route.odb $$($(1)_RESULTS)/5_3_routed.odb
 	touch $$@
 
-# Repair on the routed database (flow/common/eco.tcl) when the level's
+# Repair on the routed database (flow/common/eco.tcl, on the parasitics of
+# eco_extract.tcl) when the level's
 # config.mk has the section, else the routed database goes on as it is.
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
+	  $$(call orfs_make,$(1)) run RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    ECO_ODB=5_3_routed.odb ECO_STAGE=eco_routed > /dev/null && \
+	  grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco_extract.log && \
 	  $$(call orfs_make,$(1)) run RUN_SCRIPT=$(COMMON_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
-	  grep -E '^RESULT|^eco:' $(call level_dir,$(1))/logs/5_4_eco.log && \
+	  grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco.log && \
 	  cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_RESULTS)/5_route.odb, \
 	  cp $$($(1)_RESULTS)/5_3_routed.odb $$($(1)_RESULTS)/5_route.odb)
 	touch $$@
@@ -271,7 +275,7 @@ quad_fit_CTS_INPUTS       = flow/quad_fit/cts.tcl flow/common/tie_padding.tcl fl
 quad_fit_GRT_INPUTS       = flow/quad_fit/route.tcl flow/common/antenna_repair.tcl \
                             flow/common/tie_padding.tcl flow/common/slack_report.tcl
 quad_fit_ROUTE_INPUTS     =
-quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/tie_padding.tcl flow/common/slack_report.tcl \
+quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/tie_padding.tcl flow/common/slack_report.tcl \
                             constraints/quad_fit/flow.sdc constraints/quad_fit/func.sdc
 quad_fit_FINAL_INPUTS     =
 quad_fit_VIEW_SDC         = constraints/quad_fit/func.sdc

@@ -245,6 +245,38 @@ room on the lower layers, against 24,496 violations at 70% of iteration 0 in R13
 higher reserves. The reserves of ``flow/quad_fit/route.tcl`` stay at 0.45, 0.35, 0.10 and
 0.10, and the timing loss is met by a larger margin before routing (R15).
 
+R15 and R16: clock tree with margin, global and detailed route of the partition
+==============================================================================
+
+The tree step now moves the cells that the ``clk`` port drives beside its pin and repairs
+setup with a margin of 0.6 ns, the loss that R14 read between the tree and global routing.
+The tree then ended at +0.255 ns at ss (was +0.038 ns) and +0.082 ns hold at ff. Global
+routing with the reserves of 0.45, 0.35, 0.10 and 0.10 left no overflow in 5.6 minutes
+(pin access 8.5 minutes), and the five antenna rounds inserted 3,991, 1,347, 581, 161 and
+62 diodes in 20 minutes. On global-route parasitics::
+
+   before the antenna rounds   wns -2.56   tns -178.18   498 slew and 85 cap misses
+   RESULT grt slow wns -4.295 tns -274.06 hold_wns 0.141 hold_tns 0.00
+   RESULT grt fast wns 4.254 tns 0.00 hold_wns -0.102 hold_tns -0.79
+
+The misses are nets that global routing took round the crowded lower layers, with one-drive
+cells left on them, such as ``g_road[2].u_road/_31295_`` (nand2_1) driving 0.24 pF with a
+3.8 ns transition. Placement parasitics read -0.06 ns on the same database. Detailed routing
+(R16) converged at 8 threads in 2 hours 7 minutes::
+
+   iteration     0      1      2     3     4    5    6   7   8 ..  14
+   violations 58095  34491  31781  8321  1755  540  201  69  14 ..   0
+
+The router's antenna check then found 69 nets, took 173 diodes and a second detailed route,
+which ended at 0 violations; 10 nets still break an antenna rule by up to 10%. The finished
+database was signed off as it is (``signoff run signoff/quad_fit.toml -D
+final=build/qf_r16/final``), with setup -5.309 ns (401 endpoints, -218.2 ns) in func at ss,
+hold -0.017 ns at ff (6 endpoints), 2,014 slew and 201 capacitance misses at ss, port
+register skew 0.448 ns at ss against 0.30 ns, and a 323 ps clock transition at five gated
+configuration registers against 150 ps at tt. Routing, placement, grid, equivalence,
+crossings and gate simulation pass. The repair on the routed database (R17) answers the
+slew, capacitance and setup misses.
+
 T02: top level on the real partition view (in progress)
 =======================================================
 
@@ -262,3 +294,180 @@ the spine. Placement by wire length at a density of 0.40 is the next trial; it h
 finished at this commit, and the top has no placement that meets -0.59 ns yet. The
 floorplan check and ``signoff run --early`` have not been run on a placed top with the real
 partition view.
+
+T03: pair units gathered beside their line memories
+===================================================
+
+The trial left in the configuration after T02 (wire-length placement at a density of 0.40)
+had been run to the end of placement and was 2.3 ns short after repair, worse than the
+timing-driven T02 (-1.994 ns)::
+
+   final | 217 | 4922 | 761 | 5 | 655 | +0.3% | -2.335 | -764.9 | -372.3 | 461 | u_pair_a/j01_t1_mid_t3\[16\]$_DFF_P_/D
+
+The worst path was a 6 x 14 bit product of ``u_pair_a`` (T3): 3.5 ns of logic and 9 ns of
+wire, with eight repeaters between the last adder and its register. Without wires the same
+netlist had 1.6 to 3.6 ns of slack at every pair-unit stage, so the RTL was left as it is.
+The placement explained the wire. Global placement had spread each pair unit's 18,792 cells
+over 2,300 x 2,600 um (10th to 90th percentile), with its T5 registers in the south arm
+1,400 um from its line memory, because the unit's pipeline hangs between anchors
+millimetres apart (candidate pins, line memory, record strip, veto corner) and wire length
+alone does not say where along that line each stage goes. Electrical repair then took
+36 minutes and 18,216 buffers.
+
+The fix is a step after global placement (``after_global_place.tcl``) that scales each pair
+unit, keeping the placer's relative order, into a box of 1,100 x 382 um on the ``dout1``
+side of its line memory: ``u_pair_b`` between the two memories' keep-outs and ``u_pair_a``
+as tall above memory A. GPL regions were tried first and stopped with GPL-0304, because the
+placer counts every fixed instance of the die into each region's fixed area (utilization
+-2.7%). Legalization then resolves the overlaps. The pair units had no failing endpoint
+after this run, and electrical repair took 24.5 minutes and 10,115 buffers. The worst
+paths moved to units that the gathering had left behind::
+
+   final |   2 | 1794 | 103 | 0 | 99 | +0.1% | -1.381 | -69.1 | -24.5 | 71 | u_zhist/g_bin\[2\].count\[5\]$_DFF_PN0_/D
+   final | 116 |  475 |  28 | 0 | 28 | +0.0% | -0.756 | -62.3 |  -2.8 |  5 | u_zhist/g_bin\[2\].count\[5\]$_DFF_PN0_/D
+
+(the first line after the repair ahead of legalization, the second after the flow's repair
+on the legal placement). ``u_zhist`` reads the pair units' receive registers
+combinationally and had stayed in the south of the spine, 2 mm away. Before the last
+repair, the record memory 0 read data reached its capture register through 23 repeaters
+(-1.34 ns, half a cycle), and the configuration readback multiplexer of ``u_cfg`` was
+0.95 ns short.
+
+T04 adds three rules to the same step: the z histogram goes between the two pair boxes east
+of memory A's keep-out and ``veto_form`` to the L's inner corner under the veto pins; every
+register loaded straight from an SRAM ``dout`` pin goes just outside the keep-out at that
+pin (or to the west side of a record memory, where its neighbour's keep-out is in the
+way); and every register that drives one partition's configuration pin, or loads from its
+read data, goes beside that pin.
+
+T04: the z histogram, veto former, capture registers and stations placed by rule
+=================================================================================
+
+With the three rules added, electrical repair took 25 minutes and 7,638 buffers, and the
+whole placement 45:30 at 6 threads. The worst paths before the last repair were the
+configuration readback of ``u_cfg`` (-0.915 ns with the 0.3 ns margin of the first repair),
+and after the flow's repair on the legal placement one endpoint failed::
+
+   final |  49 | 399 | 13 | 0 | 25 | +0.0% | -0.336 | -51.4 | -0.3 | 1 | u_pair_b/cosmic$_DFF_PN0_/D
+
+This meets the placed target of -0.59 ns in ``func`` at ss_100C_1v60. ``make
+fpcheck-trig_top`` passed all nine checks on this placement (44.9% of the L core inside the
+ring), ``make fpcheck-selftest`` saw the damaged copy fail the six checks that
+``tests/floorplan/expected_failures.txt`` names, and ``signoff run --early`` on
+``3_place.odb`` passed lock, sdc, constrained, exceptions and the tap rule (SIGNOFF
+PARTIAL, 6:37).
+
+=========================  ============  ============  ============  ============
+Figure                     r5 (T02 cfg)  T03           T04           T05
+=========================  ============  ============  ============  ============
+repair_design (min)        36.5          24.5          25.0          24.1
+buffers from it            18,216        10,115        7,638         11,053
+WNS before last repair     -4.371        -5.626        -4.504        -4.053
+WNS after repair (ns)      -2.335        -0.756        -0.336        -0.134
+failing endpoints          461           5             1             7
+worst endpoint             u_pair_a T3   u_zhist       u_pair_b T7   u_pair_a T3
+=========================  ============  ============  ============  ============
+
+The partition's port budgets were measured on this placement at ss with placement
+parasitics. The segment inputs arrive at the partitions at 5.37 ns at worst, against 5.3 ns.
+The candidate buses of quadrants 2 and 3 use up to 6.9 ns outside the partition (7.5 ns on
+the tree), against 4.0 ns, because they run up to 1,650 um and feed the intercept difference
+that ``pair_fit`` forms ahead of its receive register. ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` arrive at 4.35 to 4.85 ns against 2.0 ns: synthesis merges the four stations'
+equal registers, and the merged ones stay where the placer put them. Section 13 of the
+specification now gives 5.4 and 7.5 ns for the first two. The placed views have ideal
+clocks, and their clock-to-output arcs then read 12 to 13 ns early at the top (the view's
+clock tree path of 14.7 ns is taken off them), so placement timing across the partition
+boundary is not meaningful; the figures above come from the arrivals at the pins.
+
+Clock tree on T04
+=================
+
+``cts_prepare.tcl`` takes the twelve SRAM clock pins off the net, the tree builder makes a
+macro tree to the partitions (and the clock gates) and a register tree, and balances them by
+the partition's insertion, which the tree views (``partition_views.py``) give as 2.898 ns at
+ss and 1.166 ns at ff, measured on the partition's tree of run R15. It inserted 12 delay
+buffers. ``cts.tcl`` then joins each SRAM clock pin to the nearest leaf of the register
+tree (55 to 722 um away), reads the constraints again and repairs. The first try left the
+root buffers in the middle of the spine::
+
+   0.571    4.254    3.187    3.187 ^ clk (in)
+
+so the second moves the cells on each clock port net beside its pin. Both tries took 5 to 6
+minutes::
+
+   RESULT cts_unrepaired slow wns -2.004 tns -65.11 hold_wns -0.569 hold_tns -6.05
+   RESULT cts slow wns -1.639 tns -50.06 hold_wns 0.172 hold_tns 0.00
+   RESULT cts fast wns 3.614 tns 0.00 hold_wns 0.100 hold_tns 0.00
+
+``make clock-report-trig_top`` (placement parasitics, with the tree views) gave these
+arrivals:
+
+=============================  ===================  ===================
+Group                          ss: mean, skew (ns)  ff: mean, skew (ns)
+=============================  ===================  ===================
+all top registers (3,029)      5.218, 1.392         2.110, 0.557
+partitions' registers          5.11 to 5.24         2.17 to 2.29
+partition taps                 2.21 to 2.34         1.01 to 1.12
+seg                            5.164, 0.124         2.231, 0.117
+veto                           5.273, 0.173         2.161, 0.074
+ro                             5.430, 0.867         2.209, 0.319
+apb (pclk)                     2.830, 0.477         1.172, 0.229
+receive groups u_quad0..3      5.17 to 5.46,        2.11 to 2.23,
+                               0.55 to 0.89         0.26 to 0.36
+=============================  ===================  ===================
+
+The partitions' registers lie within -0.11 and +0.18 ns of the top's mean at both corners,
+so the taps lead by the right amount. The report fails on ``ro``, ``apb`` and the four
+receive groups, whose spread exceeds its 0.30 ns limit. After repair the worst setup paths
+are the T7 compare of ``u_pair_b`` (-1.639 ns), the T5 products of ``u_pair_a`` (-1.49 ns)
+and the configuration readback (-1.44 ns), 1.3 ns worse than placed, mostly from the cells
+that legalization displaced around the 371 leaf buffers.
+
+Global routing of T04 was started for judging, without antenna repair. Pin access took
+8 minutes, and after 10 congestion rounds 6,983 gcells still overflowed, nearly all over the
+pair boxes, where 35 of the 154 bins of 50 um in each box held cells at 60 to 100% density.
+A round took two minutes, so it was stopped at round 13. T05 spreads each gathered unit
+evenly over its box instead of scaling the placer's clusters into it.
+
+T05: gathered units spread evenly
+=================================
+
+Spread over their boxes in strips, the gathered units' densest 50 um bins hold 0.35 of
+their area (1.01 before). Electrical repair took 24 minutes and 11,053 buffers, more than in
+T04 because the spread lengthens the local nets, and the first setup repair left 490
+failing endpoints (18 in T04). The flow's repair on the legal placement recovered them::
+
+   final |  78 | 595 | 91 | 1 | 130 | +0.0% | -0.134 | -50.2 | -0.6 | 7 | u_pair_a/j01_t2_mid_t3\[17\]$_DFF_P_/D
+
+The whole placement took 51:25 at 6 threads. ``make fpcheck-trig_top`` passed all nine
+checks (45.4% of the L core). T05 is the placement that the flow now makes. Its clock tree
+(12 minutes, 11 delay buffers) ended at::
+
+   RESULT cts slow wns -1.480 tns -24.61 hold_wns 0.266 hold_tns 0.00
+   RESULT cts fast wns 3.442 tns 0.00 hold_wns 0.095 hold_tns 0.00
+
+Its global routing, and so whether the spread removes the overflow, was not run, nor were
+the clock report, the early sign-off and the budget measurement on T05.
+
+Not checked: the shift mode, hold on routed parasitics, antenna repair, detailed routing,
+fill and GDS, which were not reached in this session.
+
+R17: repair on the routed partition (stopped)
+=============================================
+
+``flow/common/eco.tcl`` repairs the routed R16 database on parasitics extracted with each
+corner's rules. The first attempt extracted in the same session and detailed routing then
+stopped on wires that extraction had reordered (``DRT-1010 Unsupported non-orthogonal
+wire``, 13 nets, among them ``cand[7]``), so extraction now runs in a session of its own
+(``flow/common/eco_extract.tcl``) that writes no database. The repair itself::
+
+   repair_design   451 slew and 38 capacitance misses: 425 cells resized, 29 buffers
+   repair_timing   208 setup endpoints: 189 resized, 3 buffers, 1 clone; estimate +0.046 ns
+   repair_timing   10 hold endpoints: 10 hold buffers
+   eco: 1754 nets touched, 1711 wires removed
+
+After the incremental global route, detailed routing treated the whole block as unrouted
+(58,636 violations at iteration 0, as in R16) instead of the 1,754 changed nets, which puts
+the repair at another two hours of routing. It was stopped when the session ran out. The
+partition's routed result is therefore R16, without repair.

@@ -17,4 +17,12 @@ R11,quad_fit,R10 database,clock tree with repair,+0.038,0.00,+0.101 (ff),n/a,n/a
 R12,quad_fit,R11 database,global route without incremental repair,-5.072,-616.03,-0.070 (ff),0,n/a,1346000,6386 antenna diodes in 5 rounds,d14694c,no overflow; met1 71% used; 96 min mostly antenna rounds; long detoured cfg readback nets unbuffered (5.4 ns slew)
 R13,quad_fit,R12 database,detailed route (stopped),n/a,n/a,n/a,0,24496 (iteration 0 at 70%),1346000,n/a,d14694c,stopped to free the machine for CI; no routed database yet
 R14,quad_fit,R11 database,global route with met1 and met2 reserves of 0.20 then detailed route (stopped),-1.528,-220.33,n/a,0,67898 (after iteration 1),1346000,5226 antenna diodes in 5 rounds,6060f79 with met1/met2 reserves 0.20,GRT 26 min (antenna 4 min); 38 slew and 13 cap misses incl. the clk port (1.57 ns); DRT at 4 threads 87923 then 67898 violations after 43 and 41 min; not converging; stopped when the session ended
+R15,quad_fit,R10 database,clock tree (root at the clk pin; 0.6 ns setup margin) then global route with antenna repair,-4.295,-274.06,-0.102 (ff),0,n/a,1346000,6142 antenna diodes in 5 rounds,8dadaff,tree +0.255 ns at ss and +0.082 ns hold at ff; global route before the antenna rounds -2.56 ns with 498 slew and 85 cap misses on detoured nets; 43 min with 8 min of pin access
+R16,quad_fit,R15 database,detailed route and finishing (no repair after routing),-5.309,-218.2,-0.017 (ff),0,0 (router); 10 antenna nets,1346000,2014 slew and 201 cap misses at ss,8dadaff,detailed route 2 h 07 min at 8 threads: 58095 34491 31781 8321 1755 540 201 69 ... 0 violations then 173 diodes and a second route to 0; sign-off run on it (see records)
 T02,trig_top,RTL with the real partition view (placed views of R10's outline),setup repair after placement,-1.994,-192.5,n/a,1451 (placement at density 0.60),n/a,L die 5779.44 x 3538.72 (notch from 3467.48 2124.32),41632 synthesized,d14694c,timing-driven placement; worst u_pair_a residual_large_t6 (line residual); placement settings still under trial
+T03,trig_top,RTL d14694c with the placed partition views,setup repair after placement,-0.756,-2.8,n/a,n/a,n/a,L core 16.894 mm2 in a 5779.44 x 3538.72 die,41622 synthesized; 10115 buffers from repair_design,d14694c with the pair units gathered after global placement,pair units clean; worst u_zhist counters; repair_design 24.5 min
+T04,trig_top,RTL d14694c with the placed partition views,setup repair after placement,-0.336,-0.3,n/a,6983 after 10 congestion rounds (routed from the T04 tree; stopped),n/a,L core 16.894 mm2 (44.9% utilization),41622 synthesized; 7638 buffers from repair_design,d14694c with the z histogram veto former capture registers and stations placed by rule,placed within -0.59 ns; fpcheck and early sign-off pass; overflow over the dense pair boxes
+T04-CTS,trig_top,T04 database with the tree views of the partition,clock tree with repair,-1.639,-50.06,+0.100 (ff),n/a,n/a,L core 16.894 mm2,12 delay buffers; 371 leaf buffers,d14694c with the top's tree scripts,partition registers within -0.11 to +0.18 ns of the top's mean at ss and ff; ro apb and receive groups skew 0.48 to 0.89 ns at ss
+T05,trig_top,RTL d14694c with the placed partition views,setup repair after placement,-0.134,-0.6,n/a,not routed,n/a,L core 16.894 mm2 (45.4% utilization),41622 synthesized; 11053 buffers from repair_design,d14694c with the gathered units spread evenly in their boxes,placed within -0.59 ns; fpcheck passes; early sign-off not rerun on this placement
+T05-CTS,trig_top,T05 database with the tree views of the partition,clock tree with repair,-1.480,-24.61,+0.095 (ff),not routed,n/a,L core 16.894 mm2,11 delay buffers,d14694c with the top's tree scripts,worst paths T3 to T7 of the pair units and the configuration readback; clock report not run on this tree
+R17,quad_fit,R16 database,repair on the routed database then detailed route (stopped),+0.046 (repair estimate),n/a,+0.062 (ff; repair estimate),n/a,58636 (iteration 0; stopped),1346000,425 resized and 29 buffers (slew); 189 resized 3 buffers 1 clone (setup); 10 hold buffers,flow/common/eco.tcl of this commit,the incremental global route gave every net a new guide so detailed routing started over on the whole block; stopped when the session ran out; first attempt stopped on DRT-1010 after extraction in the same session

@@ -6,10 +6,14 @@ include = "signoff/quad_fit.limits.toml"
 design  = "designs/quad_fit.json"
 patience = 4
 
+# Routed database and GDS of the flow; another run's with -D final=FOLDER
+[vars]
+final = "build/quad_fit/final"
+
 [files]
 synth = "build/quad_fit/results/1_synth.v"
-odb   = "build/quad_fit/final/quad_fit.odb"
-gds   = "build/quad_fit/final/quad_fit.gds"
+odb   = "$final/quad_fit.odb"
+gds   = "$final/quad_fit.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -71,6 +75,20 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ---------------------------------------------------------------------------
+# Configuration bus bits above the partition's registers
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the partition's registers are 16 bits wide and read zero-extended on the 32-bit configuration bus (interface, configuration port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's registers are 16 bits wide, so the upper half of the 32-bit write data is not stored (interface, configuration port)"
 
 # ---------------------------------------------------------------------------
 # Scan inserted by the flow

@@ -4,29 +4,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
-source $::env(COMMON_TCL_DIR)/slack_report.tcl
 
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Extracted parasitics
-# Each flow corner gets the extraction rules of its own corner, slow with
-# the maximum and fast with the minimum RC.
-proc extract_corners {} {
-  set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  foreach {corner rules} {slow max fast min} {
-    extract_parasitics -ext_model_file $rcx_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(RESULTS_DIR)/eco_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef
-  }
+# Parasitics extracted in a session of their own (eco_extract.tcl)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$corner.spef
 }
-
-define_process_corner -ext_model_index 0 X
-extract_corners
-report_corner_slack eco_routed
 
 # Cells before the repair
 set block [ord::get_db_block]
@@ -100,9 +86,5 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# Timing on the new wires
-extract_corners
-report_corner_slack eco
 
 write_db $::env(RESULTS_DIR)/5_route_eco.odb

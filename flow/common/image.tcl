@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# image.tcl  Picture of a placed level
+# image.tcl  Picture of a placed or routed level
 # ---------------------------------------------------------------------------
 
 read_db $::env(ODB_FILE)
@@ -13,7 +13,9 @@ proc draw_placement {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  # Wires only for a routed level (IMAGE_ROUTING=1)
+  set routing [expr {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)}]
+  gui::set_display_controls "Shape Types/Routing/*" visible $routing
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# after_global_place.tcl  Port buffer strip clean-up, then scan stitching
+# after_global_place.tcl  Strip clean-up, pair units, scan stitching
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -52,6 +52,187 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 730 "port buffer strip: $moved cells moved east of the partition column"
+
+# ---------------------------------------------------------------------------
+# Pair units
+# ---------------------------------------------------------------------------
+
+# Wire-length placement strings each pair unit's pipeline between anchors
+# millimetres apart (candidate pins, line SRAM, record strip, veto corner),
+# so a T3 product sat 1.6 mm from its register (run T02). Each unit is
+# moved into a box on the dout1 side of its line SRAM: u_pair_b between the
+# two SRAMs' keep-outs, u_pair_a as tall above SRAM A. The cells keep the
+# placer's order. They are cut into strips of ten rows by height, each strip
+# holding an equal share of the cell area, and spread evenly along each
+# strip by area. Scaled as a whole instead, the placer's clusters stayed
+# at 60 to 100% density and global routing overflowed over them (run T04).
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight]}]
+}
+
+proc gather_unit {prefix box} {
+  lassign $box x0 y0 x1 y1
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "$prefix/*" [$inst getName]]} continue
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+    lassign [$inst getLocation] x y
+    lappend cells [list $inst $x $y [area_of $inst]]
+  }
+  set total [tcl::mathop::+ 0.0 {*}[lmap cell $cells {lindex $cell 3}]]
+  set row [ord::microns_to_dbu 2.72]
+  set strips [expr {max(1, ($y1 - $y0) / (10 * $row))}]
+  set strip_height [expr {double($y1 - $y0) / $strips}]
+
+  # Strips by height, equal area each
+  set strip_cells [lrepeat $strips {}]
+  set sum 0.0
+  foreach cell [lsort -integer -index 2 [lsort -integer -index 1 $cells]] {
+    set strip [expr {min($strips - 1, int(($sum + [lindex $cell 3] / 2) / $total * $strips))}]
+    lset strip_cells $strip [concat [lindex $strip_cells $strip] [list $cell]]
+    set sum [expr {$sum + [lindex $cell 3]}]
+  }
+
+  # Along each strip by area, across it by height
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members [lindex $strip_cells $strip]
+    if {![llength $members]} continue
+    set strip_area [tcl::mathop::+ 0.0 {*}[lmap cell $members {lindex $cell 3}]]
+    set bottom [expr {$y0 + $strip * $strip_height}]
+    set rank 0
+    set count [llength $members]
+    foreach cell [lsort -integer -index 2 $members] {
+      dict set across [lindex $cell 0] [expr {$bottom + ($rank + 0.5) / $count * ($strip_height - $row)}]
+      incr rank
+    }
+    set sum 0.0
+    foreach cell [lsort -integer -index 1 $members] {
+      lassign $cell inst x y area
+      set width [[$inst getMaster] getWidth]
+      set x [expr {$x0 + ($sum + $area / 2) / $strip_area * ($x1 - $x0) - $width / 2}]
+      set x [expr {round(min(max($x, $x0), $x1 - $width))}]
+      $inst setLocation $x [expr {round([dict get $across $inst])}]
+      set sum [expr {$sum + $area}]
+    }
+  }
+  utl::info FLW 731 [format "%s: %d cells, %.0f um2, spread over %.0f x %.0f um in %d strips" $prefix [llength $cells] \
+    [expr {$total / 1e6}] [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]] $strips]
+}
+
+set line_a [[$block findInst u_pair_a/u_line/u_macro] getBBox]
+set line_b [[$block findInst u_pair_b/u_line/u_macro] getBBox]
+set clearance [ord::microns_to_dbu [expr {$::env(TOP_MACRO_HALO) + 5}]]
+set box_width [ord::microns_to_dbu $::env(TOP_PAIR_BOX_WIDTH)]
+set box_height [expr {[$line_a yMin] - [$line_b yMax] - 2 * $clearance}]
+set box_x [$line_a xMin]
+
+gather_unit u_pair_b [list $box_x [expr {[$line_b yMax] + $clearance}] \
+  [expr {$box_x + $box_width}] [expr {[$line_a yMin] - $clearance}]]
+gather_unit u_pair_a [list $box_x [expr {[$line_a yMax] + $clearance}] \
+  [expr {$box_x + $box_width}] [expr {[$line_a yMax] + $clearance + $box_height}]]
+
+# The z histogram takes the pair units' receive registers combinationally,
+# so it goes between the two boxes, east of line SRAM A's keep-out.
+# veto_form goes to the L's inner corner, under its pins.
+set zhist_x [expr {[$line_a xMax] + $clearance}]
+gather_unit u_zhist [list $zhist_x [$line_a yMin] [expr {$zhist_x + [ord::microns_to_dbu 400]}] [$line_a yMax]]
+
+set points [[$block getDieAreaPolygon] getPoints]
+set die [$block getDieArea]
+for {set index 0} {$index < [$points size]} {incr index} {
+  set x [[$points get $index] x]
+  set y [[$points get $index] y]
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch [list $x $y]
+  }
+}
+lassign $notch notch_x notch_y
+set veto_east [expr {$notch_x - [ord::microns_to_dbu 25]}]
+gather_unit u_veto [list [expr {$veto_east - [ord::microns_to_dbu 150]}] $notch_y \
+  $veto_east [expr {$notch_y + [ord::microns_to_dbu 250]}]]
+
+# Configuration stations: every register that drives one partition's
+# configuration input, or loads from its read data, goes beside that pin.
+# The partition's budgets allow 200 um of wire there. Synthesis merges the
+# stations' equal registers (write data, write enable), and those serve all
+# four partitions from where the placer put them.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "quad_fit"} continue
+  set east [expr {[[$inst getBBox] xMax] + [ord::microns_to_dbu 10]}]
+  foreach iterm [$inst getITerms] {
+    if {![string match cfg_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set partitions [lmap other [[$iterm getNet] getITerms] {
+      expr {[[[$other getInst] getMaster] isBlock] ? [$other getInst] : [continue]}
+    }]
+    if {[llength [lsort -unique $partitions]] > 1} continue
+    foreach other [[$iterm getNet] getITerms] {
+      set station [$other getInst]
+      if {$station eq $inst || [[$station getMaster] isBlock]} continue
+      set name [[$other getMTerm] getName]
+      if {([$iterm isInputSignal] && $name eq "Q") || ([$iterm isOutputSignal] && $name eq "D")} {
+        $station setLocation $east $y
+        incr moved
+      }
+    }
+  }
+}
+utl::info FLW 733 "$moved configuration station registers moved beside their partition pins"
+
+# ---------------------------------------------------------------------------
+# SRAM capture registers
+# ---------------------------------------------------------------------------
+
+# Read data arrives after the falling edge, so every register loaded
+# straight from a dout pin goes just outside the keep-out at that pin. Where
+# the keep-out there meets a neighbour's (between stacked record SRAMs) or
+# the core edge, it goes to the west side at the pin's end of the macro.
+proc free_point {x y} {
+  set block [ord::get_db_block]
+  set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
+  foreach box $boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return 0 }
+  }
+  return 1
+}
+
+set moved 0
+set step [ord::microns_to_dbu 3]
+foreach sram [$block getInsts] {
+  if {![string match sky130_sram_* [[$sram getMaster] getName]]} continue
+  set box [$sram getBBox]
+  set halo [$sram getHalo]
+  foreach iterm [$sram getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {$y >= [$box yMax] - $step} {
+      set spot [list $x [expr {[$box yMax] + [$halo yMax] + $step}]]
+    } else {
+      set spot [list $x [expr {[$box yMin] - [$halo yMin] - $step}]]
+    }
+    if {![free_point {*}$spot]} {
+      set spot [list [expr {[$box xMin] - [$halo xMin] - $step}] [lindex $spot 1]]
+      set spot [list [lindex $spot 0] [expr {min(max([lindex $spot 1], [$box yMin]), [$box yMax] - $step)}]]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$load getMTerm] getName] ne "D"} continue
+      $inst setLocation {*}$spot
+      incr moved
+    }
+  }
+}
+utl::info FLW 732 "$moved SRAM capture registers moved to their dout pins"
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -139,6 +139,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_2
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/after_global_place.tcl
 
+# Width of the box that each pair unit is spread over after global
+# placement. Its height is the space between the line SRAMs' keep-outs, so
+# the box holds 0.42 mm2, a quarter of it taken by the unit's cells before
+# repair.
+export TOP_PAIR_BOX_WIDTH = 1100
+
 # Setup repair after electrical repair, ahead of legalization
 export POST_RESIZE_TCL        = $(LEVEL_DIR)/place_repair.tcl
 export TOP_PLACE_SETUP_MARGIN = 0.3
@@ -153,3 +159,60 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supply_connect.tcl
 export TOP_SCAN_CHAINS = clk 16 clk 17 clk 18 pclk 19
 
 export COMMON_TCL_DIR = $(COMMON_DIR)
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# From the tree on, the partition is timed by copies of its views that
+# carry its own clock insertion (top.mk writes them). The placed views have
+# ideal clocks, so the tree builder would tap the partitions with no lead
+# and hold repair would chase the insertion delay on every boundary path.
+TOP_TREE_VIEWS := $(PROJECT_ROOT)/build/trig_top/tree_views
+ifneq ($(or $(filter do-4_% do-5_% do-6_% do-finish do-gds,$(MAKECMDGOALS)),$(TOP_AFTER_TREE)),)
+  QUAD_FIT_SLOW := $(TOP_TREE_VIEWS)/quad_fit_ss_100C_1v60.lib
+  QUAD_FIT_FAST := $(TOP_TREE_VIEWS)/quad_fit_ff_n40C_1v95.lib
+endif
+
+# The tree step's own repair would time the ports against the ideal clock.
+# cts.tcl repairs instead, once the budgets follow the tree. The flow unsets
+# SDC_FILE before this stage, so the constraints travel as LEVEL_SDC_FILE.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.10
+export TOP_CTS_SETUP_MARGIN   = 0.4
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/antenna_repair.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 10 \
+                               -allow_congestion -verbose
+
+# No repair on global-route parasitics, as in the partition: cts.tcl keeps
+# margins for the routed wires instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+
+# Each antenna repair after detailed routing costs another detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+
+# Static drop is judged by sign-off from the ring's feed points, so the final
+# report's own analysis (which expects nets VDD and VSS) is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# The final report draws its pictures in a hidden GUI session.
+export QT_QPA_PLATFORM = offscreen

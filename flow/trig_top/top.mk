@@ -21,8 +21,44 @@ trig_top_GP_INPUTS      = flow/trig_top/after_global_place.tcl flow/trig_top/sca
 trig_top_PLACE_INPUTS   = flow/trig_top/place_repair.tcl flow/common/tie_padding.tcl flow/common/supply_connect.tcl
 trig_top_VIEW_SDC       = constraints/trig_top/func.sdc
 
+# ---------------------------------------------------------------------------
+# Back end
+# ---------------------------------------------------------------------------
+
+# Partition clock insertion from its clock pin to the mean of its registers,
+# by corner: make clock-report-quad_fit on the partition's tree (run R15),
+# mean insertion less the arrival at its two root buffers. The clock report
+# of the top takes the same figures while the views have ideal clocks.
+# Views written from the routed partition carry the insertion in their arcs
+# already, so with those both figures must be given as 0.
+TRIG_TOP_INSERTION_ss_100C_1v60 ?= 2.898
+TRIG_TOP_INSERTION_ff_n40C_1v95 ?= 1.166
+
+# Input load of those two clkbuf_16 and their net, in pF
+TRIG_TOP_PARTITION_CLOCK_PF = 0.018
+
+TRIG_TOP_TREE_VIEWS = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD_DIR)/trig_top/tree_views/quad_fit_$(corner).lib)
+
+# Written on every call, so that the stage hashes read their content
+.PHONY: tree-views-trig_top
+tree-views-trig_top:
+	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(PYTHON) $(PROJECT_ROOT)/flow/trig_top/partition_views.py \
+	  $(QUAD_FIT_VIEWS)/quad_fit_$(corner).lib $(BUILD_DIR)/trig_top/tree_views/quad_fit_$(corner).lib \
+	  --insertion $(TRIG_TOP_INSERTION_$(corner)) --capacitance $(TRIG_TOP_PARTITION_CLOCK_PF) &&) true
+
+trig_top_CTS_INPUTS   = flow/trig_top/cts_prepare.tcl flow/trig_top/cts.tcl flow/common/tie_padding.tcl \
+                        flow/common/slack_report.tcl constraints/trig_top/func.sdc $(TRIG_TOP_TREE_VIEWS)
+trig_top_GRT_INPUTS   = flow/trig_top/route.tcl flow/common/antenna_repair.tcl \
+                        flow/common/tie_padding.tcl flow/common/slack_report.tcl
+trig_top_ROUTE_INPUTS =
+trig_top_ECO_INPUTS   =
+trig_top_FINAL_INPUTS =
+
 $(eval $(call orfs_level,trig_top))
+$(eval $(call orfs_backend,trig_top))
 $(eval $(call image_level,trig_top))
+
+$(BUILD_DIR)/trig_top/stamps/cts.hash: | tree-views-trig_top
 
 # The views must exist before their content is hashed
 $(BUILD_DIR)/trig_top/stamps/synth.hash: | $(trig_top_PREREQUISITES)

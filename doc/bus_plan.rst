@@ -1,0 +1,290 @@
+.. ---------------------------------------------------------------------------
+.. bus_plan.rst  Long buses of the top level
+.. ---------------------------------------------------------------------------
+
+==================================
+Minehead-TRG trigger core: buses
+==================================
+
+1 Buses
+=======
+
+The top level joins its partitions, pair units and memories with six kinds of long bus. The
+candidate buses carry each quadrant's 105-bit candidate from its ``quad_fit`` placement to
+the pair unit that serves it. The record buses take each quadrant's 32-bit record from the
+pair units to its record memory, and the readout bus takes the four records from the memories
+to ``ro_data`` on the notch. The configuration bus joins ``cfg_regs`` to each partition, and
+the scan connections join the south edge to the chains. Table 1 lists them.
+
+=====================  ==========  ======================================  ======================================
+Bus                    Bits        From                                    To
+=====================  ==========  ======================================  ======================================
+Candidate, quadrant n  105 each    ``u_quadn`` ``cand``                    receive registers of ``u_pair_a``
+                                                                           (n = 0, 2) or ``u_pair_b`` (n = 1, 3),
+                                                                           and the line memory's ``addr1``
+Records                4 x 32      receive registers of both pair units    ``din0`` of ``u_record.u_mem0`` to
+                                                                           ``u_mem3``
+Readout                128         ``dout1`` of the record memories        ``ro_data`` on the notch
+Configuration          74 each     part registers of ``cfg_regs``          ``cfg_*`` of each partition, and
+                                                                           ``cfg_rdata`` back to ``cfg_regs``
+Scan                   40          ``scan_in``, ``scan_out`` on the        partition chains and the top's own
+                                   south edge                              chains
+=====================  ==========  ======================================  ======================================
+
+Of the 105 candidate bits, 93 have a load at the top. The low five bits of the curvature and
+the low seven bits of the z origin are not used by the pair units, so they end at the
+partition's pin. Of the 74 configuration bits, ``cfg_wdata[31:16]`` are not read by the
+partition and ``cfg_rdata[31:16]`` are tied low inside it (interface specification,
+section 3), so 42 bits carry data each way.
+
+2 Routes and layers
+===================
+
+The routes follow the floorplan of the specification, section 13. The plan keeps every long
+bus on the top's own rows and channels, so that none crosses a partition and ``quad_fit`` has
+no feedthrough. Table 2 gives the planned route of each bus.
+
+=====================  ===========================================================================
+Bus                    Planned route
+=====================  ===========================================================================
+Candidate              out of the partition's east edge into the 200 um bus corridor beside the
+                       column, then north or south in the corridor to the pair unit's box east of
+                       it. ``u_pair_a`` stands above line memory A (y = 2,350 to 2,732 um), near
+                       the boundary of quadrants 0 and 1, and ``u_pair_b`` between the two line
+                       memories (y = 1,481 to 1,863 um), across the boundary of quadrants 1 and
+                       2, so the buses of quadrants 2 and 3 each pass one partition in the
+                       corridor.
+Records                from the pair units' boxes east through the spine and under the notch to
+                       the record logic strip (x from 3,467 to 5,001 um), where the station
+                       registers belong, then into the memories' write pins facing the strip
+Readout                from ``dout1`` of each record memory to its capture registers, then north
+                       through the record logic strip to the notch's south-facing edge
+                       (y = 2,124 um, x from 3,467 to 5,779 um)
+Configuration          from ``cfg_regs`` in the spine west into the corridor, then north to the
+                       east edge of each partition, up to 3.4 mm for ``u_quad0``
+Scan                   from the south edge next to the column north in the corridor to each
+                       partition's east edge. The top's own chains start and end under the spine.
+=====================  ===========================================================================
+
+The buses are planned on met2 to met4 in the corridor and the spine. The top's met5 carries
+the supply straps at a pitch of 27.2 um and is open to signals between them. The partition's
+abstract blocks li1 to met4 over its whole outline, so over a partition only met5 is open to
+the top.
+
+3 Stations and latency
+======================
+
+A station is a register that a bus passes between the unit that launches a bit and the unit
+that uses it. Stations on the candidate buses count in the segment-to-veto latency, which is
+19 clocks with 2 stages held in reserve (specification, section 11). Table 3 gives the
+stations of each bus and the budget that they belong to.
+
+=============  ===============================================  =============================================
+Bus            Stations                                         Budget
+=============  ===============================================  =============================================
+Candidate      none beyond the receive registers of             the receive stage at edge e + 11 of the
+               ``pair_fit`` and the line memory's own address   latency budget. The 2 reserve stages are
+               register for the 8 mask bits                     unused.
+Records        one station register in ``record_buf``           record timing: loaded at e + 12 and written
+               (``station_valid``, ``station_field``)           at e + 13 (specification, section 8.1). Off
+                                                                the veto path.
+Readout        the capture register at ``dout1`` and the        readout timing: memory read at k + 1, capture
+               ``ro_data`` output register                      at k + 2, ``ro_data`` after k + 3 for an
+                                                                accept sampled at edge k
+Configuration  one part register each way in ``cfg_regs``       none. Each access is paced by the APB
+                                                                handshake.
+Scan           none                                             none. Shift runs at 40 ns.
+=============  ===============================================  =============================================
+
+A station added to a candidate bus must be added to all four, because the four candidates of
+one crossing meet in the same clock at ``pair_fit``. It then takes one of the 2 reserve stages
+and the latency becomes 20 clocks.
+
+4 Measured buses
+================
+
+4.1 Method
+----------
+
+``scripts/bus_report.tcl`` measures the buses on a database of the top. ``make bus-report``
+runs it on ``TOP_ODB`` (the flow's final database unless given) with ``TOP_SPEF``, its
+extracted parasitics, and ``TOP_TREE``, which is 0 for a database without a clock tree and is
+taken as 0 for a placed one. The report is written to ``build/busplan/bus_report.rst``.
+
+The script finds each bus's bits by their pins in the netlist and traces every bit through
+repeaters and station registers to its destination, so that the stations are counted from the
+netlist. The stations of a bit are the registers that the bus adds on its way: the receive
+register or the line memory's address register of a candidate bit, the station of a record
+bit, the capture and output registers of a readout bit, and the part register of a
+configuration bit. A bit's length is the wire along its longest way from source to
+destination, every net counted whole, including a scan-chain branch where the chain was
+stitched onto the bit's net. On a routed database this is the routed wire, on a globally
+routed one the global route guides (gcell centre to gcell centre), and on a placed one the
+Steiner trees of the placement estimate. The worst slack is the least setup slack at
+ss_100C_1v60 in ``func`` of the paths that end at the bus's station and destination pins,
+including the receive registers behind the candidate's offset subtractor.
+
+The script stops with an error when a bus matches no pin, when a bit reaches no destination,
+or when a path through a bus is unconstrained. Bits held constant by the mode and bits that
+end only on partition pins without a check in the view are counted apart and have no slack.
+``make bus-report-selftest`` gives the script a candidate bus that matches nothing and passes
+only if the script fails.
+
+The placed partition view has ideal clocks, yet gives the delay of its unbuffered clock net
+(up to 14.71 ns) as its clock tree path. Under ideal clocks OpenSTA takes that path off every
+clock-to-output arc, so ``cand``, ``cfg_rdata`` and ``scan_out`` would leave the partition
+13.4 to 13.8 ns before their clock edge and every path from them would show about 13 ns of
+false slack. The report stops on such a launch time. For a top without a clock tree the make
+target therefore reads a copy of the view without the clock tree path, written under the build
+folder. The flow's placement stages read the unmodified view, so its timing repair after
+placement has seen the same false slack on these paths.
+
+4.2 Results
+-----------
+
+The top is not routed yet. The figures below were measured on the placed database of run T04,
+the most advanced top at the time, so the lengths are placement estimates and the slack rests
+on placement parasitics with ideal clocks. The memories' timing is an estimate, because their
+views are typical only (10% derate). Table 4 gives the results. A configuration bus has 74
+bits, of which the 42 in brackets are timed, and its lengths include the untimed bits.
+
+=====================  =======  =================  =============  ==========  ========  ===========
+Bus                    Bits     Extent (um)        Length mean /  Repeaters   Stations  Worst slack
+                                                   max (um)       mean / max            (ns)
+=====================  =======  =================  =============  ==========  ========  ===========
+Candidate, quadrant 0  93       x 1,706 to 2,966,  801 / 1,778    1.8 / 5     1         4.031
+                                y 1,976 to 3,028
+Candidate, quadrant 1  93       x 1,706 to 2,773,  813 / 1,662    2.0 / 5     1         4.268
+                                y 1,107 to 2,157
+Candidate, quadrant 2  93       x 1,706 to 3,042,  1,905 / 2,771  5.4 / 10    1         2.670
+                                y 933 to 2,528
+Candidate, quadrant 3  93       x 1,706 to 3,037,  2,148 / 3,077  6.2 / 10    1         2.613
+                                y 63 to 1,859
+Records                128      x 1,713 to 5,337,  4,980 / 6,944  10.3 / 97   1         6.156
+                                y 157 to 3,132
+Readout                128      x 1,858 to 5,571,  4,363 / 8,095  7.6 / 13    2         2.069
+                                y 108 to 2,124
+Configuration, q. 0    74 (42)  x 1,706 to 1,860,  159 / 536      0.0 / 0     1         9.538
+                                y 2,773 to 3,478
+Configuration, q. 1    74 (42)  x 1,706 to 2,156,  938 / 2,088    1.7 / 4     1         8.476
+                                y 1,859 to 3,325
+Configuration, q. 2    74 (42)  x 1,706 to 2,467,  1,514 / 3,621  2.6 / 5     1         7.608
+                                y 978 to 3,325
+Configuration, q. 3    74 (42)  x 1,706 to 3,294,  2,722 / 6,414  4.5 / 10    1         6.143
+                                y 151 to 3,325
+Scan                   40       x 1,706 to 4,214,  2,328 / 5,351  3.4 / 9     0         2.813
+                                y 0 to 3,477
+=====================  =======  =================  =============  ==========  ========  ===========
+
+The worst endpoint of each candidate bus is the offset register ``offset_t1[8]`` of its pair
+unit, reached from ``cand[8]`` through the offset subtractor. The worst record path runs from
+a ``station_valid`` register to ``din0`` of its memory, and the worst readout path from
+``u_mem3`` ``dout1[29]`` to ``capture[125]``.
+
+Table 5 compares the buses that changed between the placements of runs T03 and T04. T04
+placed the readout capture registers at the memories' ``dout1`` pins and the configuration
+part registers beside the partition column. The candidate and record buses changed by less
+than 4% in length and 60 ps in slack.
+
+===================  =============================  =============================
+Bus                  T03: length mean / max (um),   T04: length mean / max (um),
+                     worst slack (ns)               worst slack (ns)
+===================  =============================  =============================
+Readout              4,958 / 9,292, -0.035          4,363 / 8,095, 2.069
+Configuration, q. 0  3,196 / 5,934, 6.323           159 / 536, 9.538
+Configuration, q. 3  1,954 / 3,653, 7.773           2,722 / 6,414, 6.143
+===================  =============================  =============================
+
+In T03 the readout capture missed by 35 ps on the half cycle that the memory leaves after its
+read, from ``u_mem0`` ``dout1[0]`` to ``capture[0]``.
+
+4.3 Observations
+----------------
+
+The long candidate buses are those of quadrants 2 and 3, at about 2 mm a bit against 0.8 mm
+for quadrants 0 and 1. This follows from the pair units' boxes, which lie near the boundary
+of quadrants 0 and 1 and across that of quadrants 1 and 2. Every candidate bus keeps more than
+2.6 ns of slack at placement, so no station is needed yet and the latency reserve stays
+unused.
+
+The configuration bus has no register near each partition. Synthesis merged the four
+partitions' part registers, which always hold the same address and write data, into one set,
+so 41 of the 42 registers that drive a partition also drive the other three. Only
+``cfg_sel`` has a register of its own. In T04 the merged registers stand beside ``u_quad0``
+(x = 1,709 to 1,734 um, y = 3,128 to 3,324 um), so the bits to ``u_quad3`` run up to 6.4 mm
+across the column's height. The slack of 6.1 ns at placement leaves room for this, but a
+station beside each partition needs registers that synthesis keeps apart.
+
+The records and readout buses are the longest, at 4.4 to 5.0 mm a bit. Placement by wire
+length spreads their registers along the way rather than into the record logic strip: the
+record stations lie between x = 1,856 and 4,979 um and the ``ro_data`` registers between
+x = 2,744 and 4,702 um, some of them west of the notch's inner corner (x = 3,467 um).
+
+4.4 Trial global route
+----------------------
+
+To see the layers that the buses take, the placed database of run T04 was routed globally
+once outside the flow, with the layer reserves of ``flow/trig_top/route.tcl`` and 5
+congestion iterations in place of the flow's 50. The route is not usable: 32,075 gcell
+overflows remained, 12,944 of them on met2, and the trial was not repeated with the flow's
+iterations. Table 6 gives what the report measured on it, with lengths from the guides and
+slack on global-route parasitics.
+
+=====================  ===============================================  ======================  ================
+Bus                    Layers (share of guide length)                   Length mean / max (um)  Worst slack (ns)
+=====================  ===============================================  ======================  ================
+Candidate, quadrant 0  met1 37%, met2 28%, met3 26%, met4 8%, met5 2%   870 / 3,340             3.682
+Candidate, quadrant 1  met1 32%, met2 35%, met3 24%, met4 6%, met5 3%   850 / 2,684             3.430
+Candidate, quadrant 2  met1 22%, met2 57%, met3 13%, met4 9%, met5 1%   2,024 / 3,050           1.029
+Candidate, quadrant 3  met1 30%, met2 51%, met3 11%, met4 7%, met5 1%   2,368 / 3,422           2.042
+Records                met1 52%, met2 31%, met3 12%, met4 5%            5,265 / 8,101           6.201
+Readout                met1 41%, met2 51%, met3 7%, met4 1%             4,380 / 8,101           1.581
+Configuration, q. 0    met1 20%, met2 71%, met3 9%                      157 / 531               9.533
+Configuration, q. 1    met1 19%, met2 50%, met3 16%, met4 14%           1,024 / 2,781           8.539
+Configuration, q. 2    met1 19%, met2 43%, met3 17%, met4 20%, met5 2%  1,773 / 5,244           7.113
+Configuration, q. 3    met1 30%, met2 41%, met3 14%, met4 14%, met5 1%  3,031 / 7,273           6.329
+Scan                   met1 19%, met2 64%, met3 4%, met4 12%            2,325 / 5,354           3.169
+=====================  ===============================================  ======================  ================
+
+On this route the candidate buses of quadrants 2 and 3 take 51% to 57% of their wire on met2
+and keep 1.03 and 2.04 ns of slack. Between 19% and 52% of every bus's wire is on met1, which
+the plan does not foresee for runs of millimetres, and met5 carries at most 3%. The shares
+come from a route with heavy overflow, so they must be measured again on the flow's own
+global route before the plan's layers are judged.
+
+4.5 After the clock tree
+------------------------
+
+The report also ran on the clock tree database of run T04, with the partition's tree views
+and propagated clocks, still on placement parasitics. The stations were the same and the
+lengths changed by less than 2%. Table 7 compares its worst slack with that of the placed
+database.
+
+=====================  =========================  ===========================
+Bus                    Placed, ideal clocks (ns)  Clock tree, propagated (ns)
+=====================  =========================  ===========================
+Candidate, quadrant 0  4.031                      2.935
+Candidate, quadrant 1  4.268                      3.628
+Candidate, quadrant 2  2.670                      1.761
+Candidate, quadrant 3  2.613                      1.999
+Records                6.156                      6.287
+Readout                2.069                      2.040
+Configuration, q. 0    9.538                      7.854
+Configuration, q. 1    8.476                      7.682
+Configuration, q. 2    7.608                      6.817
+Configuration, q. 3    6.143                      5.323
+Scan                   2.813                      2.510
+=====================  =========================  ===========================
+
+With the tree, the candidate buses of quadrants 2 and 3 keep 1.76 and 2.00 ns, and no bus
+misses at ss_100C_1v60.
+
+5 Not measured yet
+==================
+
+The top has no global route or detailed route in the flow yet. The routed length, the share
+of each layer on a route without overflow, the slack on extracted parasitics, hold at
+ff_n40C_1v95 and the ``shift`` mode have therefore not been measured for any bus. The
+report's handling of a detailed route was checked only on wires drawn by hand on one net.
+Given ``TOP_TREE`` = 1 on a placed database, it stopped as it should, because the clock
+port's net loads 2,627 clock pins.

@@ -6,11 +6,11 @@ feed a top level (`trig_top`) that pairs opposite quadrants, fits a straight lin
 chamber, histograms the z origin, forms a 16-bit veto word every clock and keeps a record of
 every crossing in four SRAMs for readout on a Level-1 accept. Configuration is over APB.
 
-![quad_fit placed, run R10](runs/quad_fit_placed.png)
+![quad_fit routed, run R16](runs/quad_fit_routed.png)
 
-*`quad_fit` after placement and timing repair (run R10, commit 471cbc4): 1,656 x 830 um,
-52% utilization, segments enter on the west edge, candidate and configuration leave on the
-east.*
+*`quad_fit` after detailed routing on met1 to met4 (run R16): 1,656 x 830 um, 53% utilization,
+segments enter on the west edge, candidate and configuration leave on the east. The placed
+top level (run T05) is in `runs/trig_top_placed.png`.*
 
 The design is not signed off. Its status is given below.
 
@@ -23,17 +23,19 @@ Each figure names the run that made it; `runs/runs.csv` lists the runs and
 |---|---|---|---|
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.038 ns at ss, hold +0.101 ns at ff | R11, d14694c |
-| main clock, routed | met at ss and ff | partition at global route -5.072 ns without the repair after routing (not met) | R12, d14694c |
-| top level | placed on its floorplan, WNS no worse than -0.59 ns | placed on the real partition view at -1.994 ns after repair (not met), 1,451 overflows at density 0.60 | T02, d14694c |
+| main clock, routed | met at ss and ff | partition -5.309 ns at ss (401 endpoints), hold -0.017 ns at ff, without the repair after routing (not met) | R16 |
+| top level, placed | WNS no worse than -0.59 ns | -0.134 ns, TNS -0.6 ns (7 endpoints) | T05 |
+| top level, after the tree | setup met at ss, hold met at ff | -1.480 ns at ss (not met), hold +0.095 ns at ff | T05-CTS |
+| routing of the partition | no violation | 0 router violations; DRC and LVS pass in sign-off; 10 antenna nets over by up to 10% | R16 |
 | segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; also on the placed netlists) | bench `test=workload`, 471cbc4 |
 | throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; also on the placed netlists) | bench `test=workload`, 471cbc4 |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R10 |
-| skew at the partition's port registers | within 0.30 ns per group (project's limit) | seg 0.323 ns at ss (not met), cand 0.136 ns, cfg 0.048 ns | R11 |
-| top utilization on the L core | 44% | not measured on the real partition | -- |
-| channels between partitions | at most 50 um | 40 um planned; not placed with the real partition | -- |
-| static IR drop | 3% (1.0% partition, 2.0% top) | not run | -- |
+| skew at the partition's port registers | 0.30 ns | 0.448 ns at ss in sign-off (not met) | R16 |
+| top utilization on the L core | 44% | 45.4% (floorplan check passes) | T05 |
+| channels between partitions | at most 50 um | 40 um (floorplan check passes) | T05 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | partition passes sign-off's check; top not routed | R16 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
 
@@ -52,7 +54,12 @@ Closed:
 - Mutants: 27 of 30 and 18 of 20 caught.
 - Partition placed within the target (R10): one register per P5 product (R09) and a timing
   repair as the last stage of placement.
-- `signoff run --early` passes on the placed partition and on the top's synthesized netlist.
+- `signoff run --early` passes on the placed partition and on the top's synthesized netlist,
+  and on the placed top of T04.
+- Top level placed within the target on its L floorplan (T05: -0.134 ns), floorplan check
+  passing (45.4% on the L core, 40 um channels) and failing on its bad inputs.
+- Partition routed: detailed routing converged to no violation (R16) with the layer reserves
+  of `flow/quad_fit/route.tcl` and a 0.6 ns margin at the tree.
 - The project's own checks exist and are each seen to fail on a bad input: scan shift through
   every chain and the four-state reset simulation (`tb/netlist/`), the bench on the netlists,
   the clock report at port registers, flat timing, and the floorplan check. They have run
@@ -63,21 +70,25 @@ Open:
 - Size. At ROADS = 4, the lowest accepted value, the partition is 109,551 cells against the
   17,000 estimate, and the top's own logic 41,632 against 16,000. The road fit's exact
   products and the delay-oriented mapping make them large. Section 12 of the specification
-  gives the counts.
-- Top level: its floorplan is now drawn from the partition's outline (L die 5,779 x 3,539 um).
-  Placed on the real partition view it is 1.994 ns short after repair, in the line residual
-  of `u_pair_a`, and global routing overflowed beside line SRAM A at a density of 0.60 (T02).
-  The floorplan check and the early sign-off have not run on that placement.
-- Partition back end: the tree meets setup and hold (R11), but the segment input registers
-  spread by 0.323 ns at ss. Global routing has no overflow, but without the repair after
-  routing it is 5 ns short (R12), and that repair took over two hours. Detailed routing was
-  started and stopped (R13). No GDS, no full sign-off, no flat timing, no IR drop, no bus
-  plan yet.
-- The locked planned sizes (`cells = 34000` for the partition, `32000` for the top) are twice
-  the requirements' estimates of 17,000 and 16,000. They bound the synthesized netlist at 1.5
-  times, 51,000 and 48,000. The partition exceeds that (listed in `signoff/pending`).
-- The floorplan check's failure on a bad input (`make fpcheck-selftest`) needs a placed top and
-  was not rerun on this commit.
+  gives the counts. The locked planned sizes (`cells = 34000` for the partition, `32000` for
+  the top) are twice the requirements' estimates, and the partition exceeds 1.5 times its
+  planned size (listed in `signoff/pending`).
+- Partition back end. The partition is routed (R16: no router violation, DRC, LVS, IR drop,
+  equivalence and crossings pass in sign-off), but without a repair after routing it misses
+  setup by 5.3 ns, slew and capacitance on nets that global routing detoured, port register
+  skew (0.448 ns) and the antenna rule on 10 nets (`runs/R16_signoff.txt`, `signoff/pending`).
+  The repair on the routed database (`flow/common/eco.tcl`, R17) fixed them by its estimate,
+  but its detailed route started over on the whole block and did not finish. The partition's
+  views for the top are still those of its placement.
+- Top level. Placed within the target (T05) with the pair units spread in boxes beside their
+  line SRAMs; the tree taps the partitions early by their insertion delay (2.9 ns at ss), but
+  the top misses setup by 1.48 ns after the tree, and the groups of receive, readout and APB
+  registers spread by 0.48 to 0.89 ns. Global routing of T05 had not finished at this commit
+  (T04's overflowed over the dense pair boxes). No routed top, GDS or full sign-off of the top.
+- Flat timing, the scan shift and four-state simulations and the bench on the final netlists
+  wait for both routed levels; `make signoff` has not been run end to end.
+- The bus plan (`doc/bus_plan.rst`) is measured on the placed top, not on routed wires.
+- RTL freeze is not declared.
 
 ## Layout of the repository
 
@@ -111,6 +122,8 @@ library. The kits are sky130hd and the sky130 OpenRAM macros from `$PDK_ROOT`.
 | `make views-quad_fit` | the partition's abstract, Liberty of each corner (one session each), SPEF and netlist from the routed database; `quad_fit_VIEW_STAGE=place` writes them from the placed one |
 | `make scan-sim-quad_fit`, `make scan-sim-trig_top`, `make four-state`, `make bench-netlist` | scan shift, four-state reset and bench runs on the final netlists, each with a `-selftest` target that must fail |
 | `make clock-report-quad_fit`, `make flat-timing`, `make fpcheck-quad_fit`, `make fpcheck-trig_top` | skew and insertion delay at port registers, flat timing of both levels, floorplan check |
+| `make eco-quad_fit` | repair on the routed database with extracted parasitics, then routing of the changed nets |
+| `make bus-report`, `make bus-report-selftest` | lengths, layers, stations and slack of the top's long buses (`doc/bus_plan.rst`) |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each |
 
 The test command is `make ci`. It runs the model self-test, sign-off's lock, design, bench,
