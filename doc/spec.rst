@@ -419,17 +419,17 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 own domain. In ``shift`` mode (``test_mode`` = 1) the synchronizers are bypassed, so that
 scan controls every reset. Table 8 gives the minimum lengths.
 
-==========  ===========  ==========================================================
-Reset       Minimum      Reason
-==========  ===========  ==========================================================
-``rst_n``   200 ns       the pclk side samples the clk domain's reset state with a
-                         two-stage synchronizer and drops its request one pclk cycle
-                         later; four pclk periods cover this before the clk side
-                         leaves reset
-``presetn`` 200 ns       the clk side must see the request fall and drop its
-                         acknowledge (three clk periods) before the pclk side leaves
-                         reset; four pclk periods cover this with margin
-==========  ===========  ==========================================================
+===========  ===========  ==========================================================
+Reset        Minimum      Reason
+===========  ===========  ==========================================================
+``rst_n``    200 ns       the pclk side samples the clk domain's reset state with a
+                          two-stage synchronizer and drops its request one pclk cycle
+                          later; four pclk periods cover this before the clk side
+                          leaves reset
+``presetn``  200 ns       the clk side must see the request fall and drop its
+                          acknowledge (three clk periods) before the pclk side leaves
+                          reset; four pclk periods cover this with margin
+===========  ===========  ==========================================================
 
 A reset of the clk domain alone clears the pipelines, the ``run`` bit, ``L1_DELAY``,
 ``ASYM_THR``, ``ZHIST_CFG``, the z histogram, the record pointer and fill counter, and the
