@@ -471,3 +471,20 @@ After the incremental global route, detailed routing treated the whole block as 
 (58,636 violations at iteration 0, as in R16) instead of the 1,754 changed nets, which puts
 the repair at another two hours of routing. It was stopped when the session ran out. The
 partition's routed result is therefore R16, without repair.
+
+T06: global route of the placed top (stopped)
+=============================================
+
+The T05 tree was routed globally with the flow's own global-route step (outside the stage
+stamps, at 6 threads) and the reserves of ``flow/trig_top/route.tcl``. After ten congestion
+rounds the report held 18,713 markers, every one in the spine between x = 2,000 and 3,000 um
+and y = 1,000 and 3,000 um, where the pair units stand beside the line SRAMs::
+
+   area (500 um tiles)   (2000,1500)  (2000,2500)  (2000,2000)  (2500,2500)  (2000,1000)
+   markers                     3944         3034         2690         2448         2347
+
+3,230 of them are gcells with no capacity at all, next to the SRAMs' keep-outs, so cells or
+pins stand where no track is free. Spreading the pair units evenly in their boxes (T05) did
+not give the routing that their products need in a 1,100 um wide box; the boxes need more
+area, or the line SRAMs' keep-outs need to let tracks through. The run was stopped at round
+12 when the session ran out. The top has no routed database.

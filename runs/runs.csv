@@ -26,3 +26,4 @@ T04-CTS,trig_top,T04 database with the tree views of the partition,clock tree wi
 T05,trig_top,RTL d14694c with the placed partition views,setup repair after placement,-0.134,-0.6,n/a,not routed,n/a,L core 16.894 mm2 (45.4% utilization),41622 synthesized; 11053 buffers from repair_design,d14694c with the gathered units spread evenly in their boxes,placed within -0.59 ns; fpcheck passes; early sign-off not rerun on this placement
 T05-CTS,trig_top,T05 database with the tree views of the partition,clock tree with repair,-1.480,-24.61,+0.095 (ff),not routed,n/a,L core 16.894 mm2,11 delay buffers,d14694c with the top's tree scripts,worst paths T3 to T7 of the pair units and the configuration readback; clock report not run on this tree
 R17,quad_fit,R16 database,repair on the routed database then detailed route (stopped),+0.046 (repair estimate),n/a,+0.062 (ff; repair estimate),n/a,58636 (iteration 0; stopped),1346000,425 resized and 29 buffers (slew); 189 resized 3 buffers 1 clone (setup); 10 hold buffers,flow/common/eco.tcl of this commit,the incremental global route gave every net a new guide so detailed routing started over on the whole block; stopped when the session ran out; first attempt stopped on DRT-1010 after extraction in the same session
+T06,trig_top,T05-CTS database,global route (stopped),n/a,n/a,n/a,18713 congestion markers at round 10 (stopped at round 12),n/a,L core 16.894 mm2,n/a,84357e7 (ORFS do-5_1_grt on the T05 tree outside the stamps),all markers in the spine between x 2000 and 3000 um around the pair units and line SRAMs; 3230 of them in gcells with no capacity; not converging
