@@ -83,8 +83,8 @@ Open:
 - Top level. Placed within the target (T05) with the pair units spread in boxes beside their
   line SRAMs; the tree taps the partitions early by their insertion delay (2.9 ns at ss), but
   the top misses setup by 1.48 ns after the tree, and the groups of receive, readout and APB
-  registers spread by 0.48 to 0.89 ns. Global routing of T05 had not finished at this commit
-  (T04's overflowed over the dense pair boxes). No routed top, GDS or full sign-off of the top.
+  registers spread by 0.48 to 0.89 ns. Global routing of T05 did not converge (T06: 18,713
+  congestion markers after ten rounds, all around the pair units and line SRAMs). No routed top, GDS or full sign-off of the top.
 - Flat timing, the scan shift and four-state simulations and the bench on the final netlists
   wait for both routed levels; `make signoff` has not been run end to end.
 - The bus plan (`doc/bus_plan.rst`) is measured on the placed top, not on routed wires.
