@@ -20,6 +20,7 @@
     "rtl/veto_form.sv",
     "rtl/record_buf.sv",
     "rtl/apb_if.sv",
+    "rtl/cfg_station.sv",
     "rtl/cfg_regs.sv",
     "rtl/trig_top.sv"
   ],

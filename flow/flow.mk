@@ -11,6 +11,10 @@ STAMP        := $(COMMON_DIR)/stamp.sh
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_CORES := 8
+
+# Threads of a level's runs, pinned, since runs repeat exactly only at a
+# fixed count (NAME_CORES, else FLOW_CORES)
+level_cores = $(or $($(1)_CORES),$(FLOW_CORES))
 PYTHON     ?= python3
 OPENROAD   ?= openroad
 
@@ -53,7 +57,7 @@ level_dir = $(abspath $(or $($(1)_BUILD_DIR),$(BUILD_DIR)/$(1)))
 orfs_dirs = RESULTS_DIR=$(call level_dir,$(1))/results LOG_DIR=$(call level_dir,$(1))/logs \
             REPORTS_DIR=$(call level_dir,$(1))/reports OBJECTS_DIR=$(call level_dir,$(1))/objects
 orfs_make = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk NUM_CORES=$(FLOW_CORES) $(call orfs_dirs,$(1))
+            DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk NUM_CORES=$(call level_cores,$(1)) $(call orfs_dirs,$(1))
 
 define orfs_level
 $(1)_STAMPS  := $(call level_dir,$(1))/stamps
@@ -64,7 +68,7 @@ $$($(1)_STAMPS)/synth.hash: FORCE
 	@cd $(PROJECT_ROOT) && mkdir -p $$(@D) && \
 	  $(SECTION) flow/$(1)/config.mk -x $(BACKEND_SECTIONS) > $$@.settings && \
 	  settings=$$@.settings && { ! cmp -s $$@.settings flow/$(1)/config.mk || settings=flow/$(1)/config.mk; } && \
-	  $(STAMP) $$@ -t "$(FLOW_CORES)" $$$$settings $$($(1)_SYNTH_INPUTS)
+	  $(STAMP) $$@ -t "$(call level_cores,$(1))" $$$$settings $$($(1)_SYNTH_INPUTS)
 
 $$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth.hash FORCE
 	@cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$< $$($(1)_FLOORPLAN_INPUTS)
@@ -125,7 +129,7 @@ $(1)_UPSTREAM ?= $$($(1)_STAMPS)/place.done
 $(1)_FINAL    := $(call level_dir,$(1))/final
 
 $$($(1)_STAMPS)/cts.hash: $$($(1)_UPSTREAM) FORCE
-	@$$(call backend_stamp,$$@,-t "$(FLOW_CORES)",Clock tree,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_INPUTS),$(1))
+	@$$(call backend_stamp,$$@,-t "$(call level_cores,$(1))",Clock tree,$$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_INPUTS),$(1))
 
 $$($(1)_STAMPS)/grt.hash: $$($(1)_STAMPS)/cts.hash FORCE
 	@$$(call backend_stamp,$$@,-u $$<,Global routing,$$($(1)_GRT_INPUTS),$(1))

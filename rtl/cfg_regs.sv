@@ -305,7 +305,14 @@ module cfg_regs #(
   // ---------------------------------------------------------------------------
   // Partition stations
   // ---------------------------------------------------------------------------
-  // A CTRL write is sent to RUN (0xFF) of all four partitions
+  // A CTRL write is sent to RUN (0xFF) of all four partitions. Each
+  // partition has its own station module, because synthesis would merge the
+  // equal registers of four stations in one module and drive all four
+  // partitions from one place.
+  logic [7:0] station_addr;
+
+  assign station_addr = sel_ctrl ? 8'hFF : part_reg;
+
   for (genvar n = 0; n < 4; n++) begin : g_station
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -315,12 +322,17 @@ module cfg_regs #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      part_we[n]                <= cmd_write;
-      part_addr[8*n+7:8*n]      <= sel_ctrl ? 8'hFF : part_reg;
-      part_wdata[32*n+31:32*n]  <= cmd_wdata;
-      part_back[32*n+31:32*n]   <= part_rdata[32*n+31:32*n];
-    end
+    cfg_station u_station (
+      .clk        (clk),
+      .write      (cmd_write),
+      .addr       (station_addr),
+      .wdata      (cmd_wdata),
+      .rdata      (part_rdata[32*n+31:32*n]),
+      .part_we    (part_we[n]),
+      .part_addr  (part_addr[8*n+7:8*n]),
+      .part_wdata (part_wdata[32*n+31:32*n]),
+      .back       (part_back[32*n+31:32*n])
+    );
   end
 
   // ---------------------------------------------------------------------------

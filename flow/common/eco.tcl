@@ -24,7 +24,10 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Parasitics of the nets that the repair changes are estimated from the
-# placement until they are routed again.
+# placement until they are routed again. The incremental global route needs
+# the layer reserves of the first one: without them its gcells read as
+# overflowed, and it rips up every net that crosses them.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
@@ -74,7 +77,22 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets touched, $rewired wires removed"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
+
+# Detailed routing keeps the wires that nets still have and routes the rest,
+# and with no wires left it starts over on the whole block (run R17), so
+# that stops here.
+set nets 0
+set wired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  incr nets
+  if {[$net getWire] ne "NULL"} { incr wired }
+}
+puts "eco: $wired of $nets signal nets keep their wires"
+if {$wired < 0.9 * $nets} {
+  utl::error FLW 740 "the repair left $wired of $nets signal nets with wires; detailed routing would start over"
+}
 
 # Routing, fill and supplies
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -36,6 +36,19 @@ foreach iterm [[$clk_bterm getNet] getITerms] {
   puts "clock root [$inst getName] moved beside pin clk"
 }
 
+# Clock gates
+# The tree builder leaves a gate's few registers on the gate's own output,
+# and sdlclkp_1 gave them a 323 ps transition and 0.45 ns of port register
+# skew at the configuration read data (run R16). The largest gate drives
+# them instead.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1"} {
+    replace_cell [$inst getName] sky130_fd_sc_hd__sdlclkp_4
+    puts "clock gate [$inst getName] sized to sdlclkp_4"
+  }
+}
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout, then setup and hold
 # This is the last repair before routing, so it keeps margins for the routed
 # wires: 20% on slew and capacitance, and on setup the 0.6 ns that global

@@ -123,21 +123,12 @@ proc gather_unit {prefix box} {
 set line_a [[$block findInst u_pair_a/u_line/u_macro] getBBox]
 set line_b [[$block findInst u_pair_b/u_line/u_macro] getBBox]
 set clearance [ord::microns_to_dbu [expr {$::env(TOP_MACRO_HALO) + 5}]]
-set box_width [ord::microns_to_dbu $::env(TOP_PAIR_BOX_WIDTH)]
-set box_height [expr {[$line_a yMin] - [$line_b yMax] - 2 * $clearance}]
 set box_x [$line_a xMin]
 
-gather_unit u_pair_b [list $box_x [expr {[$line_b yMax] + $clearance}] \
-  [expr {$box_x + $box_width}] [expr {[$line_a yMin] - $clearance}]]
-gather_unit u_pair_a [list $box_x [expr {[$line_a yMax] + $clearance}] \
-  [expr {$box_x + $box_width}] [expr {[$line_a yMax] + $clearance + $box_height}]]
-
-# The z histogram takes the pair units' receive registers combinationally,
-# so it goes between the two boxes, east of line SRAM A's keep-out.
-# veto_form goes to the L's inner corner, under its pins.
-set zhist_x [expr {[$line_a xMax] + $clearance}]
-gather_unit u_zhist [list $zhist_x [$line_a yMin] [expr {$zhist_x + [ord::microns_to_dbu 400]}] [$line_a yMax]]
-
+# u_pair_b fills the gap between the two SRAMs and runs east under the
+# notch. u_pair_a stands above SRAM A. At 382 um by 1,100 um each, global
+# routing overflowed over both boxes (run T06), so they take about twice
+# that area now.
 set points [[$block getDieAreaPolygon] getPoints]
 set die [$block getDieArea]
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -148,15 +139,33 @@ for {set index 0} {$index < [$points size]} {incr index} {
   }
 }
 lassign $notch notch_x notch_y
+set core [$block getCoreArea]
+
+set b_top [expr {[$line_a yMin] - $clearance}]
+set b_east [expr {$box_x + [ord::microns_to_dbu $::env(TOP_PAIR_B_WIDTH)]}]
+if {$b_top > $notch_y} {
+  set b_east [expr {min($b_east, $notch_x - $clearance)}]
+}
+gather_unit u_pair_b [list $box_x [expr {[$line_b yMax] + $clearance}] $b_east $b_top]
+
+set a_bottom [expr {[$line_a yMax] + $clearance}]
+set a_top [expr {min($a_bottom + [ord::microns_to_dbu $::env(TOP_PAIR_A_HEIGHT)], [$core yMax] - $clearance)}]
+set a_east [expr {min($box_x + [ord::microns_to_dbu $::env(TOP_PAIR_A_WIDTH)], $notch_x - $clearance)}]
+gather_unit u_pair_a [list $box_x $a_bottom $a_east $a_top]
+
+# The z histogram takes the pair units' receive registers combinationally,
+# so it goes between the two boxes, east of line SRAM A's keep-out.
+# veto_form goes to the L's inner corner, under its pins.
+set zhist_x [expr {[$line_a xMax] + $clearance}]
+gather_unit u_zhist [list $zhist_x [$line_a yMin] [expr {$zhist_x + [ord::microns_to_dbu 400]}] [$line_a yMax]]
+
 set veto_east [expr {$notch_x - [ord::microns_to_dbu 25]}]
 gather_unit u_veto [list [expr {$veto_east - [ord::microns_to_dbu 150]}] $notch_y \
   $veto_east [expr {$notch_y + [ord::microns_to_dbu 250]}]]
 
 # Configuration stations: every register that drives one partition's
 # configuration input, or loads from its read data, goes beside that pin.
-# The partition's budgets allow 200 um of wire there. Synthesis merges the
-# stations' equal registers (write data, write enable), and those serve all
-# four partitions from where the placer put them.
+# The partition's budgets allow 200 um of wire there.
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "quad_fit"} continue

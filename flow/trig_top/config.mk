@@ -139,11 +139,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_2
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/after_global_place.tcl
 
-# Width of the box that each pair unit is spread over after global
-# placement. Its height is the space between the line SRAMs' keep-outs, so
-# the box holds 0.42 mm2, a quarter of it taken by the unit's cells before
-# repair.
-export TOP_PAIR_BOX_WIDTH = 1100
+# Boxes that the pair units are spread over after global placement.
+# u_pair_b's height is the space between the line SRAMs' keep-outs (382 um),
+# so its box is 0.76 mm2, and u_pair_a's 0.84 mm2. Each unit's cells take
+# about an eighth of its box before repair.
+export TOP_PAIR_A_WIDTH  = 1100
+export TOP_PAIR_A_HEIGHT = 760
+export TOP_PAIR_B_WIDTH  = 2000
 
 # Setup repair after electrical repair, ahead of legalization
 export POST_RESIZE_TCL        = $(LEVEL_DIR)/place_repair.tcl

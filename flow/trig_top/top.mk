@@ -4,6 +4,9 @@
 # Included by flow/flow.mk, whose orfs_level, views_level and image_level it
 # uses.
 
+# Six threads, so that the top runs beside the partition's eight
+trig_top_CORES := 6
+
 TRIG_TOP_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/trig_top.json 2>/dev/null)
 
 # Partition views: those of the partition flow, unless QUAD_FIT_VIEWS names
