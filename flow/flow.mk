@@ -162,14 +162,15 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 	touch $$@
 
 # Repair on the routed database (flow/common/eco.tcl, on the parasitics of
-# eco_extract.tcl) when the level's
-# config.mk has the section, else the routed database goes on as it is.
+# eco_extract.tcl) when the level's config.mk has the section, else the
+# routed database goes on as it is. TOP_AFTER_TREE gives the top the
+# partition views that carry the clock insertion, as its tree stage had.
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
-	  $$(call orfs_make,$(1)) run RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	    ECO_ODB=5_3_routed.odb ECO_STAGE=eco_routed > /dev/null && \
 	  grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco_extract.log && \
-	  $$(call orfs_make,$(1)) run RUN_SCRIPT=$(COMMON_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
+	  $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
 	  grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco.log && \
 	  cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_RESULTS)/5_route.odb, \
 	  cp $$($(1)_RESULTS)/5_3_routed.odb $$($(1)_RESULTS)/5_route.odb)

@@ -488,3 +488,72 @@ pins stand where no track is free. Spreading the pair units evenly in their boxe
 not give the routing that their products need in a 1,100 um wide box; the boxes need more
 area, or the line SRAMs' keep-outs need to let tracks through. The run was stopped at round
 12 when the session ran out. The top has no routed database.
+
+R18: the partition rebuilt, with its clock gates sized after the tree
+=====================================================================
+
+The partition was rebuilt from the committed files on a new machine. Synthesis and
+placement at 8 threads took 21 minutes, and the placement's repair stage ended where R10
+did. The tree step now sizes the three configuration clock gates (``u_inverse_gate``,
+``u_road_gate`` and ``u_scale_gate``) from ``sdlclkp_1`` to ``sdlclkp_4``. The first try
+stopped on ``EST-0104 inconsistent parasitics state`` at ``repair_design``, because the
+swap needs the placement parasitics estimated again. With that added::
+
+   RESULT cts slow wns 0.255 tns 0.00 hold_wns 0.359 hold_tns 0.00
+   RESULT cts fast wns 4.674 tns 0.00 hold_wns 0.101 hold_tns 0.00
+
+The clock report on this tree (``make clock-report-quad_fit``) gives the configuration
+group a skew of 0.048 ns at ss (0.448 ns in R16's sign-off), but the segment group still
+has 0.323 ns against the 0.30 ns limit. The mean insertion less the root arrival is 2.893 ns
+at ss and 1.162 ns at ff, within 5 ps of the figures that the top's tree uses. Global
+routing took 28 minutes (pin access 8 minutes) and inserted 4,101, 1,475, 663, 222 and 77
+diodes in five antenna rounds::
+
+   RESULT grt slow wns -4.211 tns -316.12 hold_wns 0.372 hold_tns 0.00
+   RESULT grt fast wns 4.652 tns 0.00 hold_wns 0.112 hold_tns 0.00
+
+T07: pair units in boxes of twice the area (global route stopped)
+=================================================================
+
+The top was synthesized with one ``cfg_station`` per partition, so 296 station registers
+now go beside their partition pins, where synthesis had merged the four stations into 41
+registers serving all partitions. ``u_pair_b`` took a box of 2,000 by 382 um between the
+line SRAMs and east under the notch, and ``u_pair_a`` one of 1,100 by 760 um above SRAM A
+(0.76 and 0.84 mm2, 111,053 um2 of cells each). Placement took 56 minutes at 6 threads and
+ended at -0.743 ns (13 endpoints, TNS -3.2 ns) against T05's -0.134 ns, since the spread
+units' local nets are longer (worst ``u_pair_b/a_low_t5[21]``). The floorplan check passed.
+The tree ended at -0.899 ns at ss and +0.096 ns hold at ff (T05: -1.480 ns).
+
+Global routing no longer overflowed over ``u_pair_a``, but the long, low box of
+``u_pair_b`` still did, horizontally::
+
+   round   markers   overflow   markers in x 2,500..3,000, y 1,500..2,000 um
+     10      3,088      5,132     1,815
+     20      2,990      3,983     1,843
+
+Against T06's 18,713 markers that is progress, but the rounds took four to seven minutes
+each and did not converge, so the run was stopped at round 20. T08 gives ``u_pair_b`` a
+near-square box of 920 by 990 um east of SRAM B instead.
+
+T08: near-square pair boxes
+===========================
+
+``u_pair_b`` now stands east of SRAM B in a box of 920 by 990 um that ends at SRAM A's
+keep-out, below the z histogram, and ``u_pair_a`` keeps T07's 1,100 by 760 um box above
+SRAM A. Placement took 60 minutes at 6 threads and ended within the target::
+
+   final |  12 | 209 | 39 | 0 | 59 | +0.0% | -0.377 | -53.6 | -0.6 | 3 | u_pair_a/j01_t2_low_t3[21]$_DFF_P_/D
+
+The tree (10 minutes, 13 delay buffers) ended at -0.551 ns at ss and +0.096 ns hold at
+ff. Global routing then converged in six rounds, in 8.5 minutes with its five antenna
+rounds (2,105, 721, 485, 353 and 169 diodes), with no overflow on any layer::
+
+   met1 21.9%   met2 21.2%   met3 10.9%   met4 7.1%   met5 5.3%   overflow 0
+   RESULT grt slow wns -2.423 tns -84.26 hold_wns 0.327 hold_tns 0.00
+   RESULT grt fast wns 2.837 tns 0.00 hold_wns 0.078 hold_tns 0.00
+
+The worst setup path is inside ``u_pair_a`` (T2 to T3 of the line fit), which global
+routing slowed by 2 ns against the tree's placement parasitics, as it did in the
+partition. The top now has the same repair on the routed database as the partition
+(section "Repair after routing" of its configuration). These figures rest on the
+partition's placed views with the tree's insertion added, not on its routed views.

@@ -125,10 +125,10 @@ set line_b [[$block findInst u_pair_b/u_line/u_macro] getBBox]
 set clearance [ord::microns_to_dbu [expr {$::env(TOP_MACRO_HALO) + 5}]]
 set box_x [$line_a xMin]
 
-# u_pair_b fills the gap between the two SRAMs and runs east under the
-# notch. u_pair_a stands above SRAM A. At 382 um by 1,100 um each, global
-# routing overflowed over both boxes (run T06), so they take about twice
-# that area now.
+# u_pair_b stands east of SRAM B, from below the SRAM up to SRAM A's
+# keep-out, and u_pair_a above SRAM A. A box of 382 um by 2,000 um between
+# the two SRAMs overflowed horizontally, and one of 382 um by 1,100 um in
+# both directions (runs T06 and T07), so both boxes are near square now.
 set points [[$block getDieAreaPolygon] getPoints]
 set die [$block getDieArea]
 for {set index 0} {$index < [$points size]} {incr index} {
@@ -141,12 +141,14 @@ for {set index 0} {$index < [$points size]} {incr index} {
 lassign $notch notch_x notch_y
 set core [$block getCoreArea]
 
+set b_west [expr {[$line_b xMax] + $clearance}]
 set b_top [expr {[$line_a yMin] - $clearance}]
-set b_east [expr {$box_x + [ord::microns_to_dbu $::env(TOP_PAIR_B_WIDTH)]}]
+set b_bottom [expr {$b_top - [ord::microns_to_dbu $::env(TOP_PAIR_B_HEIGHT)]}]
+set b_east [expr {$b_west + [ord::microns_to_dbu $::env(TOP_PAIR_B_WIDTH)]}]
 if {$b_top > $notch_y} {
   set b_east [expr {min($b_east, $notch_x - $clearance)}]
 }
-gather_unit u_pair_b [list $box_x [expr {[$line_b yMax] + $clearance}] $b_east $b_top]
+gather_unit u_pair_b [list $b_west $b_bottom $b_east $b_top]
 
 set a_bottom [expr {[$line_a yMax] + $clearance}]
 set a_top [expr {min($a_bottom + [ord::microns_to_dbu $::env(TOP_PAIR_A_HEIGHT)], [$core yMax] - $clearance)}]

@@ -139,13 +139,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_2
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/after_global_place.tcl
 
-# Boxes that the pair units are spread over after global placement.
-# u_pair_b's height is the space between the line SRAMs' keep-outs (382 um),
-# so its box is 0.76 mm2, and u_pair_a's 0.84 mm2. Each unit's cells take
-# about an eighth of its box before repair.
+# Boxes that the pair units are spread over after global placement, each
+# about 0.85 mm2, so that a unit's cells take an eighth of its box before
+# repair. u_pair_b's box ends at SRAM A's keep-out and reaches 990 um down
+# beside SRAM B.
 export TOP_PAIR_A_WIDTH  = 1100
 export TOP_PAIR_A_HEIGHT = 760
-export TOP_PAIR_B_WIDTH  = 2000
+export TOP_PAIR_B_WIDTH  = 920
+export TOP_PAIR_B_HEIGHT = 990
 
 # Setup repair after electrical repair, ahead of legalization
 export POST_RESIZE_TCL        = $(LEVEL_DIR)/place_repair.tcl
@@ -206,6 +207,15 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 # Each antenna repair after detailed routing costs another detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# ---------------------------------------------------------------------------
+# Repair after routing
+# ---------------------------------------------------------------------------
+
+# Setup and hold repair on extracted parasitics, then detailed routing of
+# the changed nets (flow/common/eco.tcl), as in the partition
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
 
 # ---------------------------------------------------------------------------
 # Finishing
