@@ -557,3 +557,36 @@ routing slowed by 2 ns against the tree's placement parasitics, as it did in the
 partition. The top now has the same repair on the routed database as the partition
 (section "Repair after routing" of its configuration). These figures rest on the
 partition's placed views with the tree's insertion added, not on its routed views.
+
+R18 continued: detailed route and the repair on the routed database
+===================================================================
+
+Detailed routing of R18 converged at 8 threads in 2 hours 7 minutes, as R16 did::
+
+   iteration     0      1      2     3     4    5    6    7   8   9 .. 12
+   violations 56852  33480  32306  7368  1623  461  192  113  72  15 ..  0
+
+The router's antenna round added 130 diodes and a second route in the same session ended
+at 0 violations, with 3 nets still over the antenna ratio. On parasitics extracted with
+each corner's rules (``eco_extract.tcl``)::
+
+   RESULT eco_routed slow wns -4.662 tns -258.07 hold_wns 0.429 hold_tns 0.00
+   RESULT eco_routed fast wns 4.713 tns 0.00 hold_wns 0.048 hold_tns 0.00
+
+R17 had lost every wire before its detailed route. A run on a 7,500-cell copy of the
+flow's sample design showed that detailed routing keeps the wires that nets still have and
+routes only the others, and starts over when no net has a wire. The repair stage now reads
+the level's routing reserves before its incremental global route, so that the router does
+not see every gcell as overflowed and rip up the nets through it, and it stops when fewer
+than 90% of the signal nets keep their wires. On R18::
+
+   repair_design / repair_timing   184 resized, 7 buffers, 3 clones; estimate +0.052 ns
+   repair_timing -hold             1 hold buffer; estimate +0.060 ns at ff
+   eco: 1779 nets touched, 1739 wires removed
+   eco: 109546 of 111331 signal nets keep their wires
+
+The incremental detailed route then went 19,359, 4,451, 3,535, 667, 188, 96, 49, 49 and 0
+in about 40 minutes (pin access 10 minutes). The antenna round after it inserted diodes,
+and the second route stopped at once on ``DRT-0352 Input route guides are congested``, so
+the session wrote nothing. The repair stage no longer repairs antennas. It checks them and
+reports what the rerouted nets left, and the stage was started again.

@@ -27,3 +27,8 @@ T05,trig_top,RTL d14694c with the placed partition views,setup repair after plac
 T05-CTS,trig_top,T05 database with the tree views of the partition,clock tree with repair,-1.480,-24.61,+0.095 (ff),not routed,n/a,L core 16.894 mm2,11 delay buffers,d14694c with the top's tree scripts,worst paths T3 to T7 of the pair units and the configuration readback; clock report not run on this tree
 R17,quad_fit,R16 database,repair on the routed database then detailed route (stopped),+0.046 (repair estimate),n/a,+0.062 (ff; repair estimate),n/a,58636 (iteration 0; stopped),1346000,425 resized and 29 buffers (slew); 189 resized 3 buffers 1 clone (setup); 10 hold buffers,flow/common/eco.tcl of this commit,the incremental global route gave every net a new guide so detailed routing started over on the whole block; stopped when the session ran out; first attempt stopped on DRT-1010 after extraction in the same session
 T06,trig_top,T05-CTS database,global route (stopped),n/a,n/a,n/a,18713 congestion markers at round 10 (stopped at round 12),n/a,L core 16.894 mm2,n/a,84357e7 (ORFS do-5_1_grt on the T05 tree outside the stamps),all markers in the spine between x 2000 and 3000 um around the pair units and line SRAMs; 3230 of them in gcells with no capacity; not converging
+R18,quad_fit,RTL 471cbc4 (rebuilt on a new machine),clock tree and global route,-4.211 (global route),-316.12,+0.112 (ff),0,n/a,1346000,6538 antenna diodes in 5 rounds; clock gates sdlclkp_4,56d8958,tree +0.255 ns at ss and +0.101 ns hold at ff as in R15; global route 28 min
+R18-DRT,quad_fit,R18 database,detailed route,-4.662 (extracted),-258.07,+0.048 (ff; extracted),0,0 (router); 3 antenna nets,1346000,130 diodes after the first route,56d8958,2 h 07 min at 8 threads: 56852 33480 32306 7368 1623 461 192 113 72 15 8 8 0 then 4585 1331 1156 150 9 8 8 0
+R18-ECO1,quad_fit,R18-DRT database,repair on the routed database then detailed route,+0.052 (repair estimate),n/a,+0.060 (ff; repair estimate),n/a,0 after 8 iterations; then DRT-0352 at the antenna round,1346000,184 resized 7 buffers 3 clones (setup); 1 hold buffer,56d8958,109546 of 111331 nets kept their wires; incremental route 19359 4451 3535 667 188 96 49 49 0 in about 40 min; the second route after the antenna repair stopped on congested guides and nothing was written
+T07,trig_top,RTL 56d8958 with the placed partition views,global route (stopped),-0.899 (tree),-6.96 (tree),+0.096 (ff; tree),2990 congestion markers at round 20,n/a,L core 16.894 mm2,placed -0.743 ns (13 endpoints),56d8958,u_pair_b in a 2000 x 382 um box overflowed horizontally; u_pair_a in 1100 x 760 um clean; stopped at round 20
+T08,trig_top,RTL 56d8958 with the placed partition views,global route,-2.423 (global route),-84.26,+0.078 (ff),0,n/a,L core 16.894 mm2,placed -0.377 ns (3 endpoints); tree -0.551 ns,9ee989e,near-square pair boxes; global route converged in six rounds in 8.5 min with 3833 antenna diodes

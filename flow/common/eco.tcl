@@ -97,9 +97,11 @@ if {$wired < 0.9 * $nets} {
 # Routing, fill and supplies
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
+
+# No antenna repair here: the diodes' incremental global route gave guides
+# that detailed routing refused (DRT-0352 Input route guides are congested,
+# run R18), after the hour that the repair and first route had taken. The
+# antenna check reports what the rerouted nets left.
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
