@@ -207,13 +207,15 @@ of quadrants 0 and 1 and across that of quadrants 1 and 2. Every candidate bus k
 2.6 ns of slack at placement, so no station is needed yet and the latency reserve stays
 unused.
 
-The configuration bus has no register near each partition. Synthesis merged the four
-partitions' part registers, which always hold the same address and write data, into one set,
-so 41 of the 42 registers that drive a partition also drive the other three. Only
-``cfg_sel`` has a register of its own. In T04 the merged registers stand beside ``u_quad0``
-(x = 1,709 to 1,734 um, y = 3,128 to 3,324 um), so the bits to ``u_quad3`` run up to 6.4 mm
-across the column's height. The slack of 6.1 ns at placement leaves room for this, but a
-station beside each partition needs registers that synthesis keeps apart.
+In T04 the configuration bus had no register near each partition. Synthesis merged the
+four partitions' part registers, which always hold the same address and write data, into
+one set, so 41 of the 42 registers that drive a partition also drove the other three, and
+the bits to ``u_quad3`` ran up to 6.4 mm across the column's height. Each partition now has
+a station of its own (``cfg_station``), which synthesis keeps, and placement puts its 296
+registers beside the partition pins (runs T07 and T08). On T08's placement (``make
+bus-report TOP_ODB=.../3_place.odb``, placement parasitics, ideal clocks) each quadrant's
+74 configuration bits average 21 to 41 um, at most 594 um, with 9.37 ns of slack or more.
+The other buses' figures in this document are still those of T04.
 
 The records and readout buses are the longest, at 4.4 to 5.0 mm a bit. Placement by wire
 length spreads their registers along the way rather than into the record logic strip: the

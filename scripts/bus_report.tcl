@@ -86,8 +86,8 @@ bus readout "readout" "record SRAM dout1" "ro_data ports" \
 foreach quadrant {0 1 2 3} {
   bus configuration_q$quadrant "configuration, quadrant $quadrant" "u_cfg part registers" "u_quad$quadrant cfg pins" \
     anchors      [list [list "^u_quad$quadrant\$" {^cfg_}]] \
-    sources      {{{^u_cfg/part_(sel|we|addr|wdata)\M} {^Q$}}} \
-    destinations {{{^u_cfg/part_back\M} {^D$}}} \
+    sources      {{{^u_cfg/(part_sel|g_station[^/]*u_station/part_(we|addr|wdata))\M} {^Q$}}} \
+    destinations {{{^u_cfg/g_station[^/]*u_station/back\M} {^D$}}} \
     stages       {source destination}
 }
 

@@ -10,7 +10,7 @@ every crossing in four SRAMs for readout on a Level-1 accept. Configuration is o
 
 *`quad_fit` after detailed routing on met1 to met4 (run R16): 1,656 x 830 um, 53% utilization,
 segments enter on the west edge, candidate and configuration leave on the east. The placed
-top level (run T05) is in `runs/trig_top_placed.png`.*
+top level (run T08) is in `runs/trig_top_placed.png`.*
 
 The design is not signed off. Its status is given below.
 
@@ -24,17 +24,19 @@ Each figure names the run that made it; `runs/runs.csv` lists the runs and
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.038 ns at ss, hold +0.101 ns at ff | R11, d14694c |
 | main clock, routed | met at ss and ff | partition -5.309 ns at ss (401 endpoints), hold -0.017 ns at ff, without the repair after routing (not met) | R16 |
-| top level, placed | WNS no worse than -0.59 ns | -0.134 ns, TNS -0.6 ns (7 endpoints) | T05 |
-| top level, after the tree | setup met at ss, hold met at ff | -1.480 ns at ss (not met), hold +0.095 ns at ff | T05-CTS |
+| main clock, routed, on extracted parasitics | met at ss and ff | partition -4.662 ns at ss before the repair after routing, hold +0.048 ns at ff; the repair estimates +0.052 ns (its routing is in progress) | R18, 56d8958 |
+| top level, placed | WNS no worse than -0.59 ns | -0.377 ns, TNS -0.6 ns (3 endpoints) | T08, 9ee989e |
+| top level, after the tree | setup met at ss, hold met at ff | -0.551 ns at ss (not met), hold +0.096 ns at ff | T08, 9ee989e |
+| top level, global route | no overflow | no overflow on any layer; -2.423 ns at ss before any repair after routing | T08, 9ee989e |
 | routing of the partition | no violation | 0 router violations; DRC and LVS pass in sign-off; 10 antenna nets over by up to 10% | R16 |
 | segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; also on the placed netlists) | bench `test=workload`, 471cbc4 |
 | throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; also on the placed netlists) | bench `test=workload`, 471cbc4 |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R10 |
-| skew at the partition's port registers | 0.30 ns | 0.448 ns at ss in sign-off (not met) | R16 |
-| top utilization on the L core | 44% | 45.4% (floorplan check passes) | T05 |
-| channels between partitions | at most 50 um | 40 um (floorplan check passes) | T05 |
+| skew at the partition's port registers | 0.30 ns | 0.448 ns at ss in sign-off (not met, R16); on R18's tree with placement parasitics the segment group has 0.323 ns and the configuration group 0.048 ns (`make clock-report-quad_fit`) | R16; R18, 56d8958 |
+| top utilization on the L core | 44% | 45.4% (floorplan check passes) | T08 |
+| channels between partitions | at most 50 um | 40 um (floorplan check passes) | T08 |
 | static IR drop | 3% (1.0% partition, 2.0% top) | partition passes sign-off's check; top not routed | R16 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
@@ -54,10 +56,13 @@ Closed:
 - Mutants: 27 of 30 and 18 of 20 caught.
 - Partition placed within the target (R10): one register per P5 product (R09) and a timing
   repair as the last stage of placement.
-- `signoff run --early` passes on the placed partition and on the top's synthesized netlist,
-  and on the placed top of T04.
-- Top level placed within the target on its L floorplan (T05: -0.134 ns), floorplan check
-  passing (45.4% on the L core, 40 um channels) and failing on its bad inputs.
+- `signoff run --early` passes on the placed partition and on the top's synthesized netlist
+  (rerun on the netlist of T08), and on the placed top of T04.
+- Top level placed within the target on its L floorplan (T08: -0.377 ns), floorplan check
+  passing (45.4% on the L core, 40 um channels) and failing on its bad inputs, and routed
+  globally with no overflow (T08).
+- Each partition has its own configuration station (`rtl/cfg_station.sv`), whose 296
+  registers are placed beside the partition pins; synthesis had merged the four stations.
 - Partition routed: detailed routing converged to no violation (R16) with the layer reserves
   of `flow/quad_fit/route.tcl` and a 0.6 ns margin at the tree.
 - The project's own checks exist and are each seen to fail on a bad input: scan shift through
@@ -73,18 +78,19 @@ Open:
   gives the counts. The locked planned sizes (`cells = 34000` for the partition, `32000` for
   the top) are twice the requirements' estimates, and the partition exceeds 1.5 times its
   planned size (listed in `signoff/pending`).
-- Partition back end. The partition is routed (R16: no router violation, DRC, LVS, IR drop,
-  equivalence and crossings pass in sign-off), but without a repair after routing it misses
-  setup by 5.3 ns, slew and capacitance on nets that global routing detoured, port register
-  skew (0.448 ns) and the antenna rule on 10 nets (`runs/R16_signoff.txt`, `signoff/pending`).
-  The repair on the routed database (`flow/common/eco.tcl`, R17) fixed them by its estimate,
-  but its detailed route started over on the whole block and did not finish. The partition's
-  views for the top are still those of its placement.
-- Top level. Placed within the target (T05) with the pair units spread in boxes beside their
-  line SRAMs; the tree taps the partitions early by their insertion delay (2.9 ns at ss), but
-  the top misses setup by 1.48 ns after the tree, and the groups of receive, readout and APB
-  registers spread by 0.48 to 0.89 ns. Global routing of T05 did not converge (T06: 18,713
-  congestion markers after ten rounds, all around the pair units and line SRAMs). No routed top, GDS or full sign-off of the top.
+- Partition back end. Rebuilt on a new machine (R18), the partition routes to no router
+  violation again, at -4.662 ns at ss on extracted parasitics. The repair on the routed
+  database now keeps the wires of every net that it does not change (109,546 of 111,331) and
+  its detailed route converged in about 40 minutes, but the antenna round after it stopped on
+  congested guides (DRT-0352); without that round the stage was running again when this
+  was written. The last full sign-off of the partition is R16's (`runs/R16_signoff.txt`,
+  `signoff/pending`). The partition's views for the top are still those of its placement.
+- Top level. Placed within the target on its L floorplan (T08: -0.377 ns) with the pair
+  units in near-square boxes of about 0.85 mm2 beside their line SRAMs, the tree at -0.551 ns
+  at ss, and global routing with no overflow (T08). Its detailed route was running when this
+  was written; the top has no GDS and no full sign-off yet, and its repair after routing has
+  not run. The receive, readout and APB register groups spread by 0.48 to 0.89 ns at ss on
+  T04's tree; the clock report was not run on T08's.
 - Flat timing, the scan shift and four-state simulations and the bench on the final netlists
   wait for both routed levels; `make signoff` has not been run end to end.
 - The bus plan (`doc/bus_plan.rst`) is measured on the placed top, not on routed wires.
