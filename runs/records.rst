@@ -590,3 +590,25 @@ in about 40 minutes (pin access 10 minutes). The antenna round after it inserted
 and the second route stopped at once on ``DRT-0352 Input route guides are congested``, so
 the session wrote nothing. The repair stage no longer repairs antennas. It checks them and
 reports what the rerouted nets left, and the stage was started again.
+
+T08 continued: detailed route and GDS of the top
+================================================
+
+Detailed routing of T08 at 6 threads took 1 hour 41 minutes. Its first route went from
+27,457 violations at iteration 0 to 18, which the stubborn-tile rounds did not clear. The
+antenna round then added 572 diodes, and the second route ended at 36 violations, with 21
+nets over the antenna ratio. Every violation is a met1 spacing at the west edge of a
+partition (x = 50.5 um, the column's edge), between the partition's edge and a top net
+that reaches a segment pin, for example::
+
+   violation type: Metal Spacing   srcs: inst:u_quad1 net:net12622
+   bbox = (50.5150, 2112.8150) - (50.6000, 2113.0450) on Layer met1
+
+The flow's final report stopped on ``ODB-1111 You cannot delete a system created
+obstruction`` where it deletes the routing obstructions before writing the DEF, after it
+had written ``6_final.odb``. The DEF was written from that database by a short session that
+deletes only the other six obstructions (13 are system created), and ``make do-gds`` then
+streamed the GDS with the partition and the SRAMs as empty cells (``GDS_ALLOW_EMPTY``).
+Both steps ran by hand, outside the stage stamps, so ``make final-trig_top`` does not yet
+reproduce them. Not run on the routed top: extraction, the repair after routing, timing,
+the clock report and sign-off. The picture is ``runs/trig_top_routed.png``.

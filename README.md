@@ -10,7 +10,8 @@ every crossing in four SRAMs for readout on a Level-1 accept. Configuration is o
 
 *`quad_fit` after detailed routing on met1 to met4 (run R16): 1,656 x 830 um, 53% utilization,
 segments enter on the west edge, candidate and configuration leave on the east. The placed
-top level (run T08) is in `runs/trig_top_placed.png`.*
+top level of run T05 is in `runs/trig_top_placed.png`, and the top after detailed routing
+(run T08) in `runs/trig_top_routed.png`.*
 
 The design is not signed off. Its status is given below.
 
@@ -87,9 +88,10 @@ Open:
   `signoff/pending`). The partition's views for the top are still those of its placement.
 - Top level. Placed within the target on its L floorplan (T08: -0.377 ns) with the pair
   units in near-square boxes of about 0.85 mm2 beside their line SRAMs, the tree at -0.551 ns
-  at ss, and global routing with no overflow (T08). Its detailed route was running when this
-  was written; the top has no GDS and no full sign-off yet, and its repair after routing has
-  not run. The receive, readout and APB register groups spread by 0.48 to 0.89 ns at ss on
+  at ss, and global routing with no overflow (T08). Its detailed route ended with 36 met1
+  spacing violations at the partitions' west edges and 21 antenna nets, and a GDS was
+  streamed from it by hand with the partition and SRAM cells empty (`runs/records.rst`,
+  T08). The routed top has not been extracted, repaired or signed off. The receive, readout and APB register groups spread by 0.48 to 0.89 ns at ss on
   T04's tree; the clock report was not run on T08's.
 - Flat timing, the scan shift and four-state simulations and the bench on the final netlists
   wait for both routed levels; `make signoff` has not been run end to end.
