@@ -612,3 +612,24 @@ streamed the GDS with the partition and the SRAMs as empty cells (``GDS_ALLOW_EM
 Both steps ran by hand, outside the stage stamps, so ``make final-trig_top`` does not yet
 reproduce them. Not run on the routed top: extraction, the repair after routing, timing,
 the clock report and sign-off. The picture is ``runs/trig_top_routed.png``.
+
+R18 continued: repair on the routed database without the antenna round
+=======================================================================
+
+Started again without the antenna round, the stage repeated the same repair (the same
+184 resized cells, 7 buffers, 3 clones and 1 hold buffer, and 109,546 of 111,331 nets with
+their wires) and its incremental route converged to 0 violations again. The stage took
+55 minutes with its extraction session. The antenna check then found 29 nets, those that
+the repair rerouted. Finishing wrote the database and GDS, and the flow's final report on
+its own extraction gave::
+
+   tns max -15.81
+   wns max -1.31          (g_road[1].u_road/inv11_p4[3], slow)
+   hold +0.05 ns          (u_config/rdata_q[8], fast)
+   max slew violation count 376
+
+So the repair took setup from -4.662 ns to -1.31 ns, short of its own estimate of
++0.052 ns, since it judged the nets that it changed on placement parasitics until they were
+routed. A second round on the repaired database, judged on their routed wires, is the next
+step. The sign-off of this database has not been run, and the partition's sign-off figures
+in ``signoff/pending`` remain R16's.

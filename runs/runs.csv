@@ -33,3 +33,4 @@ R18-ECO1,quad_fit,R18-DRT database,repair on the routed database then detailed r
 T07,trig_top,RTL 56d8958 with the placed partition views,global route (stopped),-0.899 (tree),-6.96 (tree),+0.096 (ff; tree),2990 congestion markers at round 20,n/a,L core 16.894 mm2,placed -0.743 ns (13 endpoints),56d8958,u_pair_b in a 2000 x 382 um box overflowed horizontally; u_pair_a in 1100 x 760 um clean; stopped at round 20
 T08,trig_top,RTL 56d8958 with the placed partition views,global route,-2.423 (global route),-84.26,+0.078 (ff),0,n/a,L core 16.894 mm2,placed -0.377 ns (3 endpoints); tree -0.551 ns,9ee989e,near-square pair boxes; global route converged in six rounds in 8.5 min with 3833 antenna diodes
 T08-DRT,trig_top,T08 database,detailed route and GDS (no repair after routing),n/a (not extracted),n/a,n/a,0,36 met1 spacing at the partitions' west edges; 21 antenna nets,L core 16.894 mm2,572 diodes after the first route,9ee989e,detailed route 1 h 41 min at 6 threads (27457 violations at iteration 0; 18 after the first route; 36 after the antenna round); GDS with the partition and SRAM cells left empty
+R18-ECO2,quad_fit,R18-DRT database,repair on the routed database then detailed route; finishing and GDS,-1.31 (final report; extracted),-15.81,+0.05 (ff; final report),0,0 (router); 29 antenna nets,1346000,184 resized 7 buffers 3 clones; 1 hold buffer; 376 slew misses left,f6fda87,the same repair as ECO1; incremental route converged to 0 again; no antenna round; setup -4.662 to -1.31 ns; not signed off

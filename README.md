@@ -6,9 +6,9 @@ feed a top level (`trig_top`) that pairs opposite quadrants, fits a straight lin
 chamber, histograms the z origin, forms a 16-bit veto word every clock and keeps a record of
 every crossing in four SRAMs for readout on a Level-1 accept. Configuration is over APB.
 
-![quad_fit routed, run R16](runs/quad_fit_routed.png)
+![quad_fit routed, run R18-ECO2](runs/quad_fit_routed.png)
 
-*`quad_fit` after detailed routing on met1 to met4 (run R16): 1,656 x 830 um, 53% utilization,
+*`quad_fit` after detailed routing and one repair round on met1 to met4 (run R18-ECO2): 1,656 x 830 um, 53% utilization,
 segments enter on the west edge, candidate and configuration leave on the east. The placed
 top level of run T05 is in `runs/trig_top_placed.png`, and the top after detailed routing
 (run T08) in `runs/trig_top_routed.png`.*
@@ -25,7 +25,7 @@ Each figure names the run that made it; `runs/runs.csv` lists the runs and
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.038 ns at ss, hold +0.101 ns at ff | R11, d14694c |
 | main clock, routed | met at ss and ff | partition -5.309 ns at ss (401 endpoints), hold -0.017 ns at ff, without the repair after routing (not met) | R16 |
-| main clock, routed, on extracted parasitics | met at ss and ff | partition -4.662 ns at ss before the repair after routing, hold +0.048 ns at ff; the repair estimates +0.052 ns (its routing is in progress) | R18, 56d8958 |
+| main clock, routed, on extracted parasitics | met at ss and ff | partition -4.662 ns at ss before the repair after routing, hold +0.048 ns at ff; after one repair round -1.31 ns (TNS -15.81 ns) and hold +0.05 ns in the flow's final report, not yet in sign-off (not met) | R18, R18-ECO2, f6fda87 |
 | top level, placed | WNS no worse than -0.59 ns | -0.377 ns, TNS -0.6 ns (3 endpoints) | T08, 9ee989e |
 | top level, after the tree | setup met at ss, hold met at ff | -0.551 ns at ss (not met), hold +0.096 ns at ff | T08, 9ee989e |
 | top level, global route | no overflow | no overflow on any layer; -2.423 ns at ss before any repair after routing | T08, 9ee989e |
@@ -82,10 +82,12 @@ Open:
 - Partition back end. Rebuilt on a new machine (R18), the partition routes to no router
   violation again, at -4.662 ns at ss on extracted parasitics. The repair on the routed
   database now keeps the wires of every net that it does not change (109,546 of 111,331) and
-  its detailed route converged in about 40 minutes, but the antenna round after it stopped on
-  congested guides (DRT-0352); without that round the stage was running again when this
-  was written. The last full sign-off of the partition is R16's (`runs/R16_signoff.txt`,
-  `signoff/pending`). The partition's views for the top are still those of its placement.
+  its detailed route converged in about 40 minutes. The antenna round after it stopped on
+  congested guides (DRT-0352), so the stage now only checks antennas. One round took setup
+  to -1.31 ns with 376 slew misses and 29 antenna nets left (R18-ECO2); a second round and
+  the full sign-off of this database have not been run. The last full sign-off of the
+  partition is R16's (`runs/R16_signoff.txt`, `signoff/pending`). The top's runs so far used
+  the partition's placed views.
 - Top level. Placed within the target on its L floorplan (T08: -0.377 ns) with the pair
   units in near-square boxes of about 0.85 mm2 beside their line SRAMs, the tree at -0.551 ns
   at ss, and global routing with no overflow (T08). Its detailed route ended with 36 met1
