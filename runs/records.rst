@@ -631,5 +631,13 @@ its own extraction gave::
 So the repair took setup from -4.662 ns to -1.31 ns, short of its own estimate of
 +0.052 ns, since it judged the nets that it changed on placement parasitics until they were
 routed. A second round on the repaired database, judged on their routed wires, is the next
-step. The sign-off of this database has not been run, and the partition's sign-off figures
-in ``signoff/pending`` remain R16's.
+step. Sign-off's timing groups on this database (``signoff run signoff/quad_fit.toml --only
+slack,electrical,clocks``, 8 minutes) read::
+
+   setup func ss   -1.942 ns, 99 of 12,058 endpoints, -34.61 ns in all; hold met
+   slew  ss        427 pins over (worst 4.388 ns at u_config/_3955_/A); capacitance 37 pins
+   port_skew ss    0.367 ns against 0.30 ns, 1 of 533 port registers
+   clock slew tt   302 ps at five u_config/dscale registers against 150 ps
+
+The rest of sign-off (DRC, LVS, antennas, IR drop and the function checks) was not run on
+it. The routed views for the top were written from it (``make views-quad_fit``).

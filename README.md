@@ -25,7 +25,7 @@ Each figure names the run that made it; `runs/runs.csv` lists the runs and
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.038 ns at ss, hold +0.101 ns at ff | R11, d14694c |
 | main clock, routed | met at ss and ff | partition -5.309 ns at ss (401 endpoints), hold -0.017 ns at ff, without the repair after routing (not met) | R16 |
-| main clock, routed, on extracted parasitics | met at ss and ff | partition -4.662 ns at ss before the repair after routing, hold +0.048 ns at ff; after one repair round -1.31 ns (TNS -15.81 ns) and hold +0.05 ns in the flow's final report, not yet in sign-off (not met) | R18, R18-ECO2, f6fda87 |
+| main clock, routed, on extracted parasitics | met at ss and ff | partition -4.662 ns at ss before the repair after routing, hold +0.048 ns at ff; after one repair round -1.942 ns (99 endpoints, TNS -34.61 ns) in sign-off's slack check, hold met (not met) | R18, R18-ECO2, f6fda87 |
 | top level, placed | WNS no worse than -0.59 ns | -0.377 ns, TNS -0.6 ns (3 endpoints) | T08, 9ee989e |
 | top level, after the tree | setup met at ss, hold met at ff | -0.551 ns at ss (not met), hold +0.096 ns at ff | T08, 9ee989e |
 | top level, global route | no overflow | no overflow on any layer; -2.423 ns at ss before any repair after routing | T08, 9ee989e |
@@ -35,7 +35,7 @@ Each figure names the run that made it; `runs/runs.csv` lists the runs and
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R10 |
-| skew at the partition's port registers | 0.30 ns | 0.448 ns at ss in sign-off (not met, R16); on R18's tree with placement parasitics the segment group has 0.323 ns and the configuration group 0.048 ns (`make clock-report-quad_fit`) | R16; R18, 56d8958 |
+| skew at the partition's port registers | 0.30 ns | 0.367 ns at ss in sign-off, 1 of 533 registers (not met) | R18-ECO2, f6fda87 |
 | top utilization on the L core | 44% | 45.4% (floorplan check passes) | T08 |
 | channels between partitions | at most 50 um | 40 um (floorplan check passes) | T08 |
 | static IR drop | 3% (1.0% partition, 2.0% top) | partition passes sign-off's check; top not routed | R16 |
@@ -84,8 +84,9 @@ Open:
   database now keeps the wires of every net that it does not change (109,546 of 111,331) and
   its detailed route converged in about 40 minutes. The antenna round after it stopped on
   congested guides (DRT-0352), so the stage now only checks antennas. One round took setup
-  to -1.31 ns with 376 slew misses and 29 antenna nets left (R18-ECO2); a second round and
-  the full sign-off of this database have not been run. The last full sign-off of the
+  to -1.942 ns in sign-off's slack check (99 endpoints), with 427 slew misses at ss, port
+  register skew 0.367 ns and 29 antenna nets left (R18-ECO2); a second round and the rest
+  of sign-off on this database have not been run. The last full sign-off of the
   partition is R16's (`runs/R16_signoff.txt`, `signoff/pending`). The top's runs so far used
   the partition's placed views.
 - Top level. Placed within the target on its L floorplan (T08: -0.377 ns) with the pair
