@@ -163,16 +163,30 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 
 # Repair on the routed database (flow/common/eco.tcl, on the parasitics of
 # eco_extract.tcl) when the level's config.mk has the section, else the
-# routed database goes on as it is. TOP_AFTER_TREE gives the top the
-# partition views that carry the clock insertion, as its tree stage had.
+# routed database goes on as it is. ECO_ROUNDS in that section gives the
+# rounds: each is extracted again and repaired, round N writes
+# 5_route_ecoN.odb and reports/ecoN_antennas.log, whose misses round N + 1
+# mends (round 1 those of detailed routing), and the last becomes
+# 5_route.odb. TOP_AFTER_TREE gives
+# the top the partition views that carry the clock insertion, as its tree
+# stage had.
+eco_rounds = $(or $(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),1)
+
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
-	  $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	    ECO_ODB=5_3_routed.odb ECO_STAGE=eco_routed > /dev/null && \
-	  grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco_extract.log && \
-	  $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null && \
-	  grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco.log && \
-	  cp $$($(1)_RESULTS)/5_route_eco.odb $$($(1)_RESULTS)/5_route.odb, \
+	  for round in $$$$(seq 1 $$(call eco_rounds,$(1))); do \
+	    input=5_route_eco$$$$((round - 1)).odb; antennas=eco$$$$((round - 1))_antennas.log; \
+	    [ $$$$round -gt 1 ] || { input=5_3_routed.odb; antennas=drt_antennas.log; }; \
+	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco$$$${round}_extract ECO_ODB=$$$$input ECO_STAGE=eco$$$$round > /dev/null && \
+	    grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco$$$${round}_extract.log && \
+	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco.tcl \
+	      RUN_LOG_NAME_STEM=5_4_eco$$$$round ECO_ODB=$$$$input ECO_STAGE=eco$$$$round \
+	      ECO_ANTENNA_REPORT=$(call level_dir,$(1))/reports/$$$$antennas \
+	      ECO_OUTPUT=5_route_eco$$$$round.odb > /dev/null && \
+	    grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco$$$$round.log || exit 1; \
+	  done && \
+	  cp $$($(1)_RESULTS)/5_route_eco$$(call eco_rounds,$(1)).odb $$($(1)_RESULTS)/5_route.odb, \
 	  cp $$($(1)_RESULTS)/5_3_routed.odb $$($(1)_RESULTS)/5_route.odb)
 	touch $$@
 
@@ -213,7 +227,7 @@ $(1)_VIEWS      := $(call level_dir,$(1))/views
 $(1)_VIEW_ODB    = $$($(1)_RESULTS)/$$(if $$(filter place,$$($(1)_VIEW_STAGE)),3_place.odb,6_final.odb)
 
 $$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/$$($(1)_VIEW_STAGE).hash FORCE
-	@cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$< -t "$$($(1)_VIEW_STAGE) $(FLOW_CORES)" $(COMMON_DIR)/views.tcl $$($(1)_VIEW_SDC)
+	@cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$< -t "$$($(1)_VIEW_STAGE) $(FLOW_CORES)" $(COMMON_DIR)/views.tcl $(COMMON_DIR)/kit_rc.tcl $$($(1)_VIEW_SDC)
 
 $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.hash | $$($(1)_STAMPS)/$$($(1)_VIEW_STAGE).done
 	rm -rf $$($(1)_VIEWS)
@@ -280,7 +294,9 @@ quad_fit_CTS_INPUTS       = flow/quad_fit/cts.tcl flow/common/tie_padding.tcl fl
 quad_fit_GRT_INPUTS       = flow/quad_fit/route.tcl flow/common/antenna_repair.tcl \
                             flow/common/tie_padding.tcl flow/common/slack_report.tcl
 quad_fit_ROUTE_INPUTS     =
-quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/tie_padding.tcl flow/common/slack_report.tcl \
+quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/kit_rc.tcl \
+                            flow/common/eco_clock.tcl flow/common/eco_antenna.tcl \
+                            flow/common/tie_padding.tcl flow/common/slack_report.tcl \
                             constraints/quad_fit/flow.sdc constraints/quad_fit/func.sdc
 quad_fit_FINAL_INPUTS     =
 quad_fit_VIEW_SDC         = constraints/quad_fit/func.sdc

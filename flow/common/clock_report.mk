@@ -35,7 +35,7 @@ CLOCK_SRAM_LIBS      = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.
                        $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # The partition's own insertion at the top comes from its view, unless
-# TRIG_TOP_INSERTION_<corner> gives it in ns.
+# TRIG_TOP_INSERTION_<corner> gives it in ns ('view' takes the view's).
 clock_top_libs = $(LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(CLOCK_SRAM_LIBS) $(CLOCK_QUAD_FIT_VIEWS)/quad_fit_$(1).lib
 clock_spef     = $(if $(2),$(2)/$(1)_$(3).spef)
 
@@ -71,7 +71,7 @@ clock-report-trig_top:
 	status=0; \
 	$(foreach corner,$(CLOCK_REPORT_CORNERS), \
 	  $(call clock_report_run,trig_top,$(corner),$(TRIG_TOP_CLOCK_ODB),$(call clock_top_libs,$(corner)), \
-	    constraints/trig_top/func.sdc,$(call clock_spef,trig_top,$(TRIG_TOP_SPEF_DIR),$(corner)),$(TRIG_TOP_INSERTION_$(corner)), \
+	    constraints/trig_top/func.sdc,$(call clock_spef,trig_top,$(TRIG_TOP_SPEF_DIR),$(corner)),$(filter-out view,$(TRIG_TOP_INSERTION_$(corner))), \
 	    $(CLOCK_REPORT_DIR)/trig_top_$(corner).log) || status=1; \
 	  $(call clock_report_show,$(CLOCK_REPORT_DIR)/trig_top_$(corner).log);) \
 	exit $$status

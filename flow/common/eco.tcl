@@ -2,8 +2,10 @@
 # eco.tcl  Timing repair on the routed database
 # ---------------------------------------------------------------------------
 
+# One round: ECO_ODB in the results folder is repaired and written as
+# ECO_OUTPUT, on the parasitics that eco_extract.tcl wrote for ECO_STAGE.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_route.sdc
+load_design $::env(ECO_ODB) 5_route.sdc
 
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
@@ -11,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics extracted in a session of their own (eco_extract.tcl)
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STAGE)_$corner.spef
 }
 
 # Cells before the repair
@@ -29,6 +31,17 @@ foreach inst [$block getInsts] {
 # overflowed, and it rips up every net that crosses them.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# Clock repairs first (eco_clock.tcl): early port registers, then sinks far
+# from their leaf buffers
+source $::env(COMMON_TCL_DIR)/eco_clock.tcl
+eco_clock_port_skew $::env(ECO_PORT_SKEW_TARGET) $::env(ECO_PORT_SKEW_LIMIT) $::env(ECO_CLOCK_BUFFER) \
+  $::env(ECO_SKEW_SKIP_PORTS)
+set clock_rewire [eco_clock_far_sinks $::env(ECO_CLOCK_SINK_DISTANCE)]
+
+# Diodes for the antenna misses that the route before this round left
+source $::env(COMMON_TCL_DIR)/eco_antenna.tcl
+eco_antenna_diodes $::env(ECO_ANTENNA_REPORT) sky130_fd_sc_hd__diode_2
 repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -match_cell_footprint -verbose
@@ -68,6 +81,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $clock_rewire {
+  dict set touched $name [$block findNet $name]
+}
 set rewired 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -101,10 +117,11 @@ detailed_route {*}$route_args
 # No antenna repair here: the diodes' incremental global route gave guides
 # that detailed routing refused (DRT-0352 Input route guides are congested,
 # run R18), after the hour that the repair and first route had taken. The
-# antenna check reports what the rerouted nets left.
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# antenna check reports what the rerouted nets left, and the next round puts
+# diodes there (eco_antenna.tcl).
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STAGE)_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/5_route_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

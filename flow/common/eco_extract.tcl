@@ -14,7 +14,10 @@ set_propagated_clock [all_clocks]
 # Extraction reorders the wires of every net, and detailed routing can no
 # longer read some of them (DRT-1010), so it runs in a session of its own
 # that writes no database. Each flow corner takes the rules of its own
-# corner, slow the maximum and fast the minimum RC.
+# corner, slow the maximum and fast the minimum RC, with the kit's via
+# resistances.
+source $::env(COMMON_TCL_DIR)/kit_rc.tcl
+set_kit_cut_resistance
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
 foreach {corner rules} {slow max fast min} {

@@ -27,6 +27,8 @@ unset_timing_derate
 # A routed level is extracted with the rules of this corner (RCX_RULES) and
 # timed on its built tree. A placed one has only estimates and ideal clocks.
 if {[info exists ::env(RCX_RULES)]} {
+  source [file dirname [info script]]/kit_rc.tcl
+  set_kit_cut_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(SPEF_FILE)

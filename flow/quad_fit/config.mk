@@ -146,9 +146,23 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # ---------------------------------------------------------------------------
 
 # Setup and hold repair on extracted parasitics, then detailed routing of
-# the changed nets (flow/common/eco.tcl).
+# the changed nets (flow/common/eco.tcl), in rounds: a round's rerouted
+# nets are only estimated while it repairs, so the next one judges them on
+# their routed wires (run R18-ECO2).
+export ECO_ROUNDS       = 3
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
+
+# Clock repairs of each round (flow/common/eco_clock.tcl): a port register
+# clocked more than 0.20 ns before the port registers' mean (sign-off allows
+# 0.30) gets a clkbuf_1 of its own, and a register more than 300 um from its
+# leaf buffer moves to a nearer leaf of its tree. Reset and test inputs
+# reach every register and stay out of the port register trace.
+export ECO_PORT_SKEW_TARGET    = 0.20
+export ECO_PORT_SKEW_LIMIT     = 0.30
+export ECO_CLOCK_BUFFER        = sky130_fd_sc_hd__clkbuf_1
+export ECO_SKEW_SKIP_PORTS     = rst_n scan_en test_mode scan_in*
+export ECO_CLOCK_SINK_DISTANCE = 300
 
 # ---------------------------------------------------------------------------
 # Finishing

@@ -42,8 +42,6 @@ QUAD_FIT_VIEWS ?= $(PROJECT_ROOT)/build/quad_fit/views
 SRAMS          := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIBS      := $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram)_TT_1p8V_25C.lib)
 QUAD_FIT_LEF   := $(QUAD_FIT_VIEWS)/quad_fit.lef
-QUAD_FIT_SLOW  := $(QUAD_FIT_VIEWS)/quad_fit_ss_100C_1v60.lib
-QUAD_FIT_FAST  := $(QUAD_FIT_VIEWS)/quad_fit_ff_n40C_1v95.lib
 
 export ADDITIONAL_LEFS = $(QUAD_FIT_LEF) $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef)
 export ADDITIONAL_LIBS = $(QUAD_FIT_SLOW) $(SRAM_LIBS)
@@ -103,6 +101,10 @@ export TOP_MET5_OFFSET = 13.6
 # the ring), channels of at least 40 um, rounded up to the met5 pitch
 export TOP_COLUMN_X = 50
 export TOP_CHANNEL  = 40
+
+# Keep-out west and east of each partition, three sites, also kept free of
+# met1 signal wires (route.tcl)
+export TOP_PARTITION_HALO_X = 1.38
 
 # Free width between the column and the line SRAMs' keep-outs, for the
 # candidate, configuration and scan buses that run north and south there
@@ -167,11 +169,15 @@ export COMMON_TCL_DIR = $(COMMON_DIR)
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# From the tree on, the partition is timed by copies of its views that
-# carry its own clock insertion (top.mk writes them). The placed views have
-# ideal clocks, so the tree builder would tap the partitions with no lead
-# and hold repair would chase the insertion delay on every boundary path.
-TOP_TREE_VIEWS := $(PROJECT_ROOT)/build/trig_top/tree_views
+# Before the tree, the partition is timed by ideal-clock copies of its
+# views, and from the tree on by copies that carry its own clock insertion
+# (top.mk writes both). With the routed partition's views as they are, the
+# stages before the tree would see every partition output late by the
+# partition's insertion and every input early by as much.
+TOP_PLACE_VIEWS := $(PROJECT_ROOT)/build/trig_top/place_views
+TOP_TREE_VIEWS  := $(PROJECT_ROOT)/build/trig_top/tree_views
+QUAD_FIT_SLOW   := $(TOP_PLACE_VIEWS)/quad_fit_ss_100C_1v60.lib
+QUAD_FIT_FAST   := $(TOP_PLACE_VIEWS)/quad_fit_ff_n40C_1v95.lib
 ifneq ($(or $(filter do-4_% do-5_% do-6_% do-finish do-gds,$(MAKECMDGOALS)),$(TOP_AFTER_TREE)),)
   QUAD_FIT_SLOW := $(TOP_TREE_VIEWS)/quad_fit_ss_100C_1v60.lib
   QUAD_FIT_FAST := $(TOP_TREE_VIEWS)/quad_fit_ff_n40C_1v95.lib
@@ -217,9 +223,24 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 
+# Clock repairs of each round (flow/common/eco_clock.tcl), as in the
+# partition
+export ECO_PORT_SKEW_TARGET    = 0.20
+export ECO_PORT_SKEW_LIMIT     = 0.30
+export ECO_CLOCK_BUFFER        = sky130_fd_sc_hd__clkbuf_1
+export ECO_SKEW_SKIP_PORTS     = rst_n presetn scan_en test_mode scan_in*
+export ECO_CLOCK_SINK_DISTANCE = 300
+
 # ---------------------------------------------------------------------------
 # Finishing
 # ---------------------------------------------------------------------------
+
+# The GDS takes the partition's own GDS and the kit's SRAM layouts in place
+# of their abstracts.
+SRAM_GDS_DIR          := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+export ADDITIONAL_GDS  = $(PROJECT_ROOT)/build/quad_fit/final/quad_fit.gds \
+                         $(foreach sram,$(SRAMS),$(SRAM_GDS_DIR)/$(sram).gds)
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_prepare.tcl
 
 # Static drop is judged by sign-off from the ring's feed points, so the final
 # report's own analysis (which expects nets VDD and VSS) is left out.

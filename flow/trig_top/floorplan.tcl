@@ -174,9 +174,13 @@ foreach inst $partitions {
 }
 
 # Channels carry supply straps only: half a channel of keep-out above and
-# below each partition removes their rows, and a hard blockage keeps cells out
+# below each partition removes their rows, and a hard blockage keeps cells out.
+# West and east, TOP_PARTITION_HALO_X keeps the port buffers off the
+# partition's edge: abutting it, their met1 pin wires came within 0.085 um
+# of its obstruction (36 spacing violations in run T08).
+set halo_x $::env(TOP_PARTITION_HALO_X)
 foreach inst $partitions {
-  odb::dbBox_create $inst 0 [dbu [expr {$channel / 2}]] 0 [dbu [expr {$channel / 2}]]
+  odb::dbBox_create $inst [dbu $halo_x] [dbu [expr {$channel / 2}]] [dbu $halo_x] [dbu [expr {$channel / 2}]]
 }
 for {set quadrant 0} {$quadrant < 3} {incr quadrant} {
   set bottom [expr {$partition_y([expr {$quadrant + 1}]) + $partition_height}]

@@ -10,13 +10,15 @@ trig_top_CORES := 6
 TRIG_TOP_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/trig_top.json 2>/dev/null)
 
 # Partition views: those of the partition flow, unless QUAD_FIT_VIEWS names
-# another folder, which is then taken as it is
+# another folder, which is then taken as it is. The stages before the tree
+# time the partition on an ideal-clock copy (place_views, written by
+# partition-views-trig_top), those from the tree on on tree_views.
 QUAD_FIT_VIEWS  ?= $(BUILD_DIR)/quad_fit/views
-TRIG_TOP_VIEWS   = $(QUAD_FIT_VIEWS)/quad_fit.lef $(QUAD_FIT_VIEWS)/quad_fit_ss_100C_1v60.lib \
-                   $(QUAD_FIT_VIEWS)/quad_fit_ff_n40C_1v95.lib
+TRIG_TOP_PLACE_VIEWS = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD_DIR)/trig_top/place_views/quad_fit_$(corner).lib)
+TRIG_TOP_VIEWS   = $(QUAD_FIT_VIEWS)/quad_fit.lef $(TRIG_TOP_PLACE_VIEWS)
 export QUAD_FIT_VIEWS
 
-trig_top_PREREQUISITES  = kit-views $(if $(filter $(BUILD_DIR)/quad_fit/views,$(QUAD_FIT_VIEWS)),views-quad_fit)
+trig_top_PREREQUISITES  = kit-views $(if $(filter $(BUILD_DIR)/quad_fit/views,$(QUAD_FIT_VIEWS)),views-quad_fit) partition-views-trig_top
 trig_top_SYNTH_INPUTS   = $(filter-out rtl/quad_fit.sv rtl/qf_%.sv,$(TRIG_TOP_FILES)) $(if $(wildcard $(PROJECT_ROOT)/designs/trig_top.json),designs/trig_top.json) constraints/trig_top/func.sdc $(TRIG_TOP_VIEWS)
 trig_top_FLOORPLAN_INPUTS = flow/trig_top/floorplan.tcl flow/trig_top/tapcell.tcl flow/trig_top/pdn.tcl \
                           flow/trig_top/scan_replace.tcl flow/common/scan.tcl
@@ -29,33 +31,43 @@ trig_top_VIEW_SDC       = constraints/trig_top/func.sdc
 # ---------------------------------------------------------------------------
 
 # Partition clock insertion from its clock pin to the mean of its registers,
-# by corner: make clock-report-quad_fit on the partition's tree (run R15),
-# mean insertion less the arrival at its two root buffers. The clock report
-# of the top takes the same figures while the views have ideal clocks.
-# Views written from the routed partition carry the insertion in their arcs
-# already, so with those both figures must be given as 0.
-TRIG_TOP_INSERTION_ss_100C_1v60 ?= 2.898
-TRIG_TOP_INSERTION_ff_n40C_1v95 ?= 1.166
-
-# Input load of those two clkbuf_16 and their net, in pF
+# by corner, that the top's tree taps the partition early by. Views written
+# from the routed partition carry it in their arcs, and 'view' takes the
+# middle of their clock tree paths (2.852 ns at ss on R18-ECO2, against a
+# mean of 2.893 ns in its clock report). Views with ideal clocks (written
+# from the placed partition) need it in ns: make clock-report-quad_fit on the
+# partition's tree, mean insertion less the arrival at its two root buffers
+# (2.898 ss and 1.166 ff on R15), and then TRIG_TOP_PARTITION_CLOCK_PF as the
+# load of those buffers and their net, in pF.
+TRIG_TOP_INSERTION_ss_100C_1v60 ?= view
+TRIG_TOP_INSERTION_ff_n40C_1v95 ?= view
 TRIG_TOP_PARTITION_CLOCK_PF = 0.018
 
 TRIG_TOP_TREE_VIEWS = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD_DIR)/trig_top/tree_views/quad_fit_$(corner).lib)
 
 # Written on every call, so that the stage hashes read their content
-.PHONY: tree-views-trig_top
-tree-views-trig_top:
+.PHONY: partition-views-trig_top tree-views-trig_top
+partition-views-trig_top:
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(PYTHON) $(PROJECT_ROOT)/flow/trig_top/partition_views.py \
+	  $(QUAD_FIT_VIEWS)/quad_fit_$(corner).lib $(BUILD_DIR)/trig_top/place_views/quad_fit_$(corner).lib \
+	  --insertion 0 && \
+	  $(PYTHON) $(PROJECT_ROOT)/flow/trig_top/partition_views.py \
 	  $(QUAD_FIT_VIEWS)/quad_fit_$(corner).lib $(BUILD_DIR)/trig_top/tree_views/quad_fit_$(corner).lib \
-	  --insertion $(TRIG_TOP_INSERTION_$(corner)) --capacitance $(TRIG_TOP_PARTITION_CLOCK_PF) &&) true
+	  --insertion $(TRIG_TOP_INSERTION_$(corner)) \
+	  $(if $(filter view,$(TRIG_TOP_INSERTION_$(corner))),,--capacitance $(TRIG_TOP_PARTITION_CLOCK_PF)) &&) true
+
+tree-views-trig_top: partition-views-trig_top
 
 trig_top_CTS_INPUTS   = flow/trig_top/cts_prepare.tcl flow/trig_top/cts.tcl flow/common/tie_padding.tcl \
                         flow/common/slack_report.tcl constraints/trig_top/func.sdc $(TRIG_TOP_TREE_VIEWS)
 trig_top_GRT_INPUTS   = flow/trig_top/route.tcl flow/common/antenna_repair.tcl \
                         flow/common/tie_padding.tcl flow/common/slack_report.tcl
 trig_top_ROUTE_INPUTS =
-trig_top_ECO_INPUTS   =
-trig_top_FINAL_INPUTS =
+trig_top_ECO_INPUTS   = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/kit_rc.tcl \
+                        flow/common/eco_clock.tcl flow/common/eco_antenna.tcl \
+                        flow/common/tie_padding.tcl flow/common/slack_report.tcl flow/trig_top/route.tcl \
+                        constraints/trig_top/func.sdc $(TRIG_TOP_TREE_VIEWS)
+trig_top_FINAL_INPUTS = flow/trig_top/final_prepare.tcl build/quad_fit/final/quad_fit.gds
 
 $(eval $(call orfs_level,trig_top))
 $(eval $(call orfs_backend,trig_top))
