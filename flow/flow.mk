@@ -170,11 +170,11 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 # 5_route.odb. TOP_AFTER_TREE gives
 # the top the partition views that carry the clock insertion, as its tree
 # stage had.
-eco_rounds = $(or $(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),1)
+$(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),1)
 
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
-	  for round in $$$$(seq 1 $$(call eco_rounds,$(1))); do \
+	  for round in $$$$(seq 1 $$($(1)_ECO_ROUNDS)); do \
 	    input=5_route_eco$$$$((round - 1)).odb; antennas=eco$$$$((round - 1))_antennas.log; \
 	    [ $$$$round -gt 1 ] || { input=5_3_routed.odb; antennas=drt_antennas.log; }; \
 	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl \
@@ -186,7 +186,7 @@ $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	      ECO_OUTPUT=5_route_eco$$$$round.odb > /dev/null && \
 	    grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco$$$$round.log || exit 1; \
 	  done && \
-	  cp $$($(1)_RESULTS)/5_route_eco$$(call eco_rounds,$(1)).odb $$($(1)_RESULTS)/5_route.odb, \
+	  cp $$($(1)_RESULTS)/5_route_eco$$($(1)_ECO_ROUNDS).odb $$($(1)_RESULTS)/5_route.odb, \
 	  cp $$($(1)_RESULTS)/5_3_routed.odb $$($(1)_RESULTS)/5_route.odb)
 	touch $$@
 
@@ -298,7 +298,7 @@ quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/eco_extract.tcl flow
                             flow/common/eco_clock.tcl flow/common/eco_antenna.tcl \
                             flow/common/tie_padding.tcl flow/common/slack_report.tcl \
                             constraints/quad_fit/flow.sdc constraints/quad_fit/func.sdc
-quad_fit_FINAL_INPUTS     =
+quad_fit_FINAL_INPUTS     = flow/common/final_rc.tcl flow/common/kit_rc.tcl
 quad_fit_VIEW_SDC         = constraints/quad_fit/func.sdc
 
 $(eval $(call orfs_level,quad_fit))

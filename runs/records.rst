@@ -641,3 +641,53 @@ slack,electrical,clocks``, 8 minutes) read::
 
 The rest of sign-off (DRC, LVS, antennas, IR drop and the function checks) was not run on
 it. The routed views for the top were written from it (``make views-quad_fit``).
+
+R18-ECO3 and R18-ECO4: extraction with the kit's via resistances, second and third rounds
+=========================================================================================
+
+The flow's extraction read -1.31 ns on R18-ECO2 where sign-off's read -1.942 ns. The
+difference was the vias: the technology LEF gives the cut layers no resistance, so the
+flow's extraction counted every via as a short, and sign-off's sets them. The extraction of
+the repair stage and of the partition's views now sets each cut layer's resistance from the
+kit's typical resistance parameters (its ngspice r+c model: rcl1 9.3 ohm for mcon, rcvia 4.5,
+rcvia2 and rcvia3 3.41, rcvia4 0.38; ``flow/common/kit_rc.tcl``). On the R18-ECO2 database it
+then read what sign-off's slack check had read::
+
+   RESULT eco2 slow wns -1.942 tns -34.61 hold_wns 0.401
+   RESULT eco2 fast wns 4.607 tns 0.00 hold_wns 0.036
+
+The repair after routing now runs in rounds (``ECO_ROUNDS``, 3 for the partition), each on a
+fresh extraction of the round before, since a round judges the nets that it changes on
+placement parasitics until they are routed.
+
+Round 2 (R18-ECO3) repaired 78 slew and 25 capacitance misses (51 resized cells, 8
+buffers), then setup (76 resized, 2 buffers) and hold (3 buffers); 369 nets lost their
+wires and 110,963 of 111,344 kept them. Its incremental detailed route converged in about
+17 minutes (5310, 930, 586, 91, 19, 19, 0 violations) and left 38 antenna nets (46 pins).
+Extracted in the next round's session::
+
+   RESULT eco3 slow wns -0.288 tns -1.02 hold_wns 0.399
+   RESULT eco3 fast wns 4.606 tns 0.00 hold_wns 0.053
+
+Round 3 (R18-ECO4) carries two clock repairs and the antenna diodes
+(``flow/common/eco_clock.tcl``, ``flow/common/eco_antenna.tcl``):
+
+- A port register clocked over 0.20 ns before the port registers' mean gets a clkbuf_1 of
+  its own: ``u_config/inverse_store[8][26]``, the one register that sign-off's port skew check
+  failed on R18-ECO2.
+- A register over 300 um from its leaf buffer moves to a nearer leaf net of its tree: the
+  tree builder had given ``clknet_3_4__leaf_u_config/scale_clk`` four ``u_config/dscale``
+  registers 660 um west of its buffer, whose clock switched in 302 ps at tt against 150 ps.
+  They moved to a leaf 80 um away, and ``u_config/zlim[0]`` (516 um) to one 99 um away. The
+  configuration clock gate ``u_config/u_inverse_gate/u_cell`` is 316 um from its leaf and has
+  no nearer one; it is reported and left.
+- A diode_2 beside each of the 46 pins that round 2's antenna check listed. The router's own
+  antenna round after a repair stopped on congested guides in R18-ECO1, so the diodes are
+  placed and routed with the next round's repair instead.
+
+Round 1 is R18-ECO2 as it was run before these changes. Round 2 ran with the via
+resistances but before the clock and antenna repairs were added, and its session ended with
+a Tcl error after it had written its database: ``eco.tcl`` was edited while it ran, and
+OpenROAD read the changed file past its last command. The database was
+complete (written before the error); round 3 started from it by hand, with the stage's own
+commands. A rebuild runs all three rounds with the committed scripts.

@@ -149,7 +149,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # the changed nets (flow/common/eco.tcl), in rounds: a round's rerouted
 # nets are only estimated while it repairs, so the next one judges them on
 # their routed wires (run R18-ECO2).
-export ECO_ROUNDS       = 3
+export ECO_ROUNDS       = 4
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 
@@ -172,6 +172,9 @@ export ECO_CLOCK_SINK_DISTANCE = 300
 # report's own analysis (which expects nets VDD and VSS) is left out.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# The final report's extraction counts the kit's via resistances.
+export PRE_FINAL_REPORT_TCL = $(COMMON_DIR)/final_rc.tcl
 
 # The final report draws its pictures in a hidden GUI session.
 export QT_QPA_PLATFORM = offscreen

@@ -224,8 +224,10 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 
 # Clock repairs of each round (flow/common/eco_clock.tcl), as in the
-# partition
-export ECO_PORT_SKEW_TARGET    = 0.20
+# partition, but no port register gets a clock buffer of its own: on T09 the
+# top's port registers spread over 1.2 to 3.6 ns, beyond what one buffer
+# mends, so they are only reported.
+export ECO_PORT_SKEW_TARGET    = none
 export ECO_PORT_SKEW_LIMIT     = 0.30
 export ECO_CLOCK_BUFFER        = sky130_fd_sc_hd__clkbuf_1
 export ECO_SKEW_SKIP_PORTS     = rst_n presetn scan_en test_mode scan_in*

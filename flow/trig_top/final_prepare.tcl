@@ -15,3 +15,6 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
   }
 }
 utl::info FLW 760 "$released notch obstructions released for the final DEF"
+
+# The final report's extraction counts the kit's via resistances
+source $::env(COMMON_TCL_DIR)/final_rc.tcl

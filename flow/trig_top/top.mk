@@ -47,7 +47,7 @@ TRIG_TOP_TREE_VIEWS = $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BUILD_DIR)/tr
 
 # Written on every call, so that the stage hashes read their content
 .PHONY: partition-views-trig_top tree-views-trig_top
-partition-views-trig_top:
+partition-views-trig_top: $(if $(filter $(BUILD_DIR)/quad_fit/views,$(QUAD_FIT_VIEWS)),views-quad_fit)
 	$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(PYTHON) $(PROJECT_ROOT)/flow/trig_top/partition_views.py \
 	  $(QUAD_FIT_VIEWS)/quad_fit_$(corner).lib $(BUILD_DIR)/trig_top/place_views/quad_fit_$(corner).lib \
 	  --insertion 0 && \
@@ -67,7 +67,8 @@ trig_top_ECO_INPUTS   = flow/common/eco.tcl flow/common/eco_extract.tcl flow/com
                         flow/common/eco_clock.tcl flow/common/eco_antenna.tcl \
                         flow/common/tie_padding.tcl flow/common/slack_report.tcl flow/trig_top/route.tcl \
                         constraints/trig_top/func.sdc $(TRIG_TOP_TREE_VIEWS)
-trig_top_FINAL_INPUTS = flow/trig_top/final_prepare.tcl build/quad_fit/final/quad_fit.gds
+trig_top_FINAL_INPUTS = flow/trig_top/final_prepare.tcl flow/common/final_rc.tcl flow/common/kit_rc.tcl \
+                        build/quad_fit/final/quad_fit.gds
 
 $(eval $(call orfs_level,trig_top))
 $(eval $(call orfs_backend,trig_top))
