@@ -142,8 +142,8 @@ placement has seen the same false slack on these paths.
 4.2 Results
 -----------
 
-The top is not routed yet. The figures below were measured on the placed database of run T04,
-the most advanced top at the time, so the lengths are placement estimates and the slack rests
+The figures below were measured on the placed database of run T04 (section 4.6 gives those of
+the routed top of run T09), so the lengths are placement estimates and the slack rests
 on placement parasitics with ideal clocks. The memories' timing is an estimate, because their
 views are typical only (10% derate). Table 4 gives the results. A configuration bus has 74
 bits, of which the 42 in brackets are timed, and its lengths include the untimed bits.
@@ -281,12 +281,52 @@ Scan                   2.813                      2.510
 With the tree, the candidate buses of quadrants 2 and 3 keep 1.76 and 2.00 ns, and no bus
 misses at ss_100C_1v60.
 
+4.6 Routed top (run T09)
+------------------------
+
+The report ran on the finished top of run T09 (``make bus-report``: ``6_final.odb`` after
+detailed routing and its repair rounds, the flow's extraction ``6_final.spef``, propagated
+clocks, func at ss_100C_1v60, the partition's views of R18-ECO2). Lengths are routed wire,
+each net once; layers are the share of that wire; repeaters are buffers and inverters on a
+bit's way. Table 8 gives the results.
+
+=====================  =============  ===============================  ==========  ========  ===========
+Bus                    Length mean /  Layers                           Repeaters   Stations  Worst slack
+                       max (um)                                        mean / max            (ns)
+=====================  =============  ===============================  ==========  ========  ===========
+Candidate, quadrant 0  624 / 1,636    met1 34%, met2 33%, met3 28%,    1.3 / 5     1         3.751
+                                      met4 2%, met5 2%
+Candidate, quadrant 1  1,255 / 2,158  met1 55%, met2 31%, met3 13%,    3.5 / 7     1         2.033
+                                      met4 2%
+Candidate, quadrant 2  1,815 / 2,577  met1 24%, met2 64%, met3 7%,     5.0 / 9     1         2.581
+                                      met4 6%
+Candidate, quadrant 3  1,728 / 3,335  met1 50%, met2 40%, met3 7%,     5.0 / 10    1         2.058
+                                      met4 2%
+Records                4,563 / 7,260  met1 52%, met2 28%, met3 12%,    10.6 / 108  1         5.376
+                                      met4 8%
+Readout                3,112 / 4,455  met1 40%, met2 48%, met3 9%,     11.6 / 26   2         -0.652
+                                      met4 3%
+Configuration, q. 0    23 / 50        met1 23%, met2 29%, met3 48%     0.0 / 1     1         8.425
+Configuration, q. 1    25 / 257       met1 44%, met2 18%, met3 38%     0.0 / 1     1         8.523
+Configuration, q. 2    35 / 499       met1 57%, met2 12%, met3 31%     0.0 / 1     1         8.254
+Configuration, q. 3    23 / 102       met1 39%, met2 15%, met3 46%     0.0 / 1     1         8.286
+Scan                   2,119 / 5,391  met1 13%, met2 68%, met3 4%,     3.7 / 10    0         2.689
+                                      met4 15%
+=====================  =============  ===============================  ==========  ========  ===========
+
+Every bus but the readout meets at ss with more than 2 ns. The readout misses by 0.652 ns,
+from ``u_record/u_mem1`` ``dout1[17]`` to ``capture[49]``: the memory's read data has the half
+cycle after the falling edge, and its wires to the capture registers run through up to 26
+repeaters that the repair after routing added. The repair round that followed made this path
+worse (T09-ECO2R, -3.347 ns, with buf_1 repeaters on it), so the flow keeps one repair round
+at the top. Placing the capture registers at the memories' ``dout1`` pins, as T04 did, is the
+fix that the next top run is to take. The candidate buses still need no station beyond
+their one. Most wire lies on met1 and met2, the lowest layers, because the router takes the
+free tracks nearest the pins; the met4 and met5 shares stay small under the supply straps.
+
 5 Not measured yet
 ==================
 
-The top has no global route or detailed route in the flow yet. The routed length, the share
-of each layer on a route without overflow, the slack on extracted parasitics, hold at
-ff_n40C_1v95 and the ``shift`` mode have therefore not been measured for any bus. The
-report's handling of a detailed route was checked only on wires drawn by hand on one net.
-Given ``TOP_TREE`` = 1 on a placed database, it stopped as it should, because the clock
-port's net loads 2,627 clock pins.
+Hold at ff_n40C_1v95 and the ``shift`` mode have not been measured for any bus by this
+report; sign-off's slack check times both on the whole top. The report's figures on the
+routed top use the flow's extraction, not sign-off's.

@@ -41,6 +41,13 @@ Modes                              ``func`` and ``shift``
 Memories                           2 x 256 x 32 line, 4 x 512 x 32 record
 =================================  =========================================
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 56d8958, on which both levels were routed and signed off in part
+(runs R18 and T09). A later change to ``rtl/`` needs a reason from a report, a review finding
+or a failing test, named in its commit message.
+
 2 Conventions
 =============
 

@@ -117,7 +117,8 @@ endef
 # routing "Detailed routing", and the final stage "Finishing". NAME_UPSTREAM
 # is what makes the placed database, place-NAME's stamp unless given; set
 # empty, the back end starts from the placed database in the build folder.
-# The final database and GDS are copied to final/NAME.odb and NAME.gds.
+# The final database, GDS and netlist are copied to final/NAME.odb, NAME.gds
+# and NAME.v.
 
 # Hash of a back-end stage: STAMP UPSTREAM SECTION FILES
 backend_stamp = cd $(PROJECT_ROOT) && mkdir -p $(dir $(1)) && \
@@ -167,22 +168,25 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 # rounds: each is extracted again and repaired, round N writes
 # 5_route_ecoN.odb and reports/ecoN_antennas.log, whose misses round N + 1
 # mends (round 1 those of detailed routing), and the last becomes
-# 5_route.odb. TOP_AFTER_TREE gives
+# 5_route.odb. Rounds past ECO_REPAIR_ROUNDS (default: all) repair no
+# timing, and only place the clock repairs and diodes. TOP_AFTER_TREE gives
 # the top the partition views that carry the clock insertion, as its tree
 # stage had.
 $(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),1)
+$(1)_ECO_REPAIR_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_REPAIR_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),$$($(1)_ECO_ROUNDS))
 
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
 	  for round in $$$$(seq 1 $$($(1)_ECO_ROUNDS)); do \
 	    input=5_route_eco$$$$((round - 1)).odb; antennas=eco$$$$((round - 1))_antennas.log; \
 	    [ $$$$round -gt 1 ] || { input=5_3_routed.odb; antennas=drt_antennas.log; }; \
+	    repair=1; [ $$$$round -le $$($(1)_ECO_REPAIR_ROUNDS) ] || repair=0; \
 	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco$$$${round}_extract ECO_ODB=$$$$input ECO_STAGE=eco$$$$round > /dev/null && \
 	    grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco$$$${round}_extract.log && \
 	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco$$$$round ECO_ODB=$$$$input ECO_STAGE=eco$$$$round \
-	      ECO_ANTENNA_REPORT=$(call level_dir,$(1))/reports/$$$$antennas \
+	      ECO_ANTENNA_REPORT=$(call level_dir,$(1))/reports/$$$$antennas ECO_TIMING_REPAIR=$$$$repair \
 	      ECO_OUTPUT=5_route_eco$$$$round.odb > /dev/null && \
 	    grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco$$$$round.log || exit 1; \
 	  done && \
@@ -195,6 +199,7 @@ $$($(1)_STAMPS)/final.done: $$($(1)_STAMPS)/final.hash | $$($(1)_STAMPS)/eco.don
 	mkdir -p $$($(1)_FINAL)
 	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_FINAL)/$(1).odb
 	cp $$($(1)_RESULTS)/6_final.gds $$($(1)_FINAL)/$(1).gds
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_FINAL)/$(1).v
 	touch $$@
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
@@ -275,6 +280,18 @@ $(call level_dir,$(1))/$(1)_placed.png: $$($(1)_STAMPS)/place.done $(COMMON_DIR)
 
 .PHONY: image-$(1)
 image-$(1): $(call level_dir,$(1))/$(1)_placed.png
+
+# Routed picture with its wires, reduced to 800 pixels wide and 64 colours
+# (ImageMagick) for runs/
+$(call level_dir,$(1))/$(1)_routed.png: $$($(1)_STAMPS)/final.done $(COMMON_DIR)/image.tcl
+	cd $(PROJECT_ROOT) && ODB_FILE=$$($(1)_FINAL)/$(1).odb IMAGE_FILE=$$@.full.png IMAGE_ROUTING=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(COMMON_DIR)/image.tcl \
+	  > $(call level_dir,$(1))/logs/image_routed.log 2>&1
+	convert $$@.full.png -resize 800x -colors 64 PNG8:$$@
+	test -s $$@
+
+.PHONY: image-routed-$(1)
+image-routed-$(1): $(call level_dir,$(1))/$(1)_routed.png
 endef
 
 # ---------------------------------------------------------------------------

@@ -691,3 +691,90 @@ a Tcl error after it had written its database: ``eco.tcl`` was edited while it r
 OpenROAD read the changed file past its last command. The database was
 complete (written before the error); round 3 started from it by hand, with the stage's own
 commands. A rebuild runs all three rounds with the committed scripts.
+
+R18-ECO5: fourth repair round, finishing and sign-off of the partition
+=====================================================================
+
+Round 3 left one path at -3.45 ns in the flow's final report (-3.655 ns, TNS -4.17 ns on
+the repair's extraction): the setup repair had cloned ``g_road[0].u_road/_36465_`` and placed
+the clone (``clone1543``) 230 um east, beside its loads, so the weak cells that drive its
+inputs (a31oi_1, a21oi_1, o21ai_1) now drove 230 um wires at 2.9 to 3.1 ns of slew. Round 4
+resized 6 cells and added 2 buffers for the slew misses, resized 16 cells for setup, put the
+3 diodes of round 3's antenna report and rerouted 72 nets (808, 189, 165, 11, 0). A second
+clkbuf_1 went in front of ``u_config/inverse_store[8][26]``, since the mend judged it 0.24 ns
+early on a mean that mixes the slow and fast corners' arrivals (a weakness of
+``eco_clock.tcl``: it should read the slow corner alone). The first attempt of round 4 stopped
+at once because round 3's diode names were taken; the diodes now take free names.
+
+The flow's final report read setup met (worst slack +0.22 ns), hold met and 81 slew misses.
+Sign-off in full (``signoff run signoff/quad_fit.toml -j 8 --record``, 47 minutes;
+``runs/R18-ECO5_signoff.txt``): DRC, LVS, routing, placement, grid, equivalence, RTL match,
+gate simulation, crossings, structure, IR drop, power, corners, parasitics, mutants, bench
+and coverage pass, and the clocks check passes (port register skew and clock transition,
+which failed on R18-ECO2). Open: setup -0.267 ns in func at ss on 3 endpoints (TNS
+-0.364 ns) on sign-off's extraction rules; 128 slew and 7 capacitance misses at ss, most on
+select nets of ``u_config`` (``u_config/_3832_`` buf_8 driving ten loads at 3.3 ns) that
+every round's electrical repair reported as mended without changing; 2 antenna nets; size.
+The run wrote the partition's figures to ``runs/signoff.csv``.
+
+The project's clock report on this database with its SPEF (``make clock-report-quad_fit``)
+reads an insertion of 2.632 to 3.516 ns at ss (mean 3.277 ns), and skews of 0.306 ns in the
+segment port group (its own limit 0.30 ns), 0.123 ns in the candidate group and 0.115 ns in
+the configuration group. The scan shift simulation of the final netlist passed on all four
+chains of 1,398 flops (``make scan-sim-quad_fit``, 2 minutes).
+
+T09: top on the routed partition's views, partition edges kept clear
+====================================================================
+
+The top was rebuilt from synthesis on the routed partition's views of R18-ECO2, with three
+changes to the flow:
+
+- Before its tree, the top times the partition on an ideal-clock copy of the routed views,
+  whose arcs have the partition's own insertion taken out (``partition_views.py --insertion
+  0``: 2.852 ns at ss, the middle of the view's clock tree paths). From the tree on it reads
+  the views with their own arcs and both clock tree paths at that middle (``--insertion
+  view``), so that the tree taps each partition early by the mean of its registers' arrivals.
+- West and east of each partition, rows keep 1.38 um clear (three sites) and a met1 strip of
+  that width is closed to signal wires. In T08 the port buffers abutted the partitions and
+  their met1 pin wires came within 0.085 um of the partitions' met1 obstruction.
+- The final step releases the notch obstructions for the DEF (``final_prepare.tcl``) and
+  merges the partition's GDS and the kit's SRAM layouts.
+
+Placement ended at -0.167 ns at ss (T08: -0.377 ns), and the floorplan check passed (45.1%
+of the L core, 40.8 um channels, strips of at least 29 um). The tree reached +0.299 ns at
+ss and +0.100 ns hold at ff after its repair. Global routing converged with no overflow in
+65 s (pin access 3 minutes), and its five antenna rounds put 1,702, 607, 339, 191 and 175
+diodes, leaving 17 nets. On global-route parasitics it read -0.632 ns at ss. Detailed
+routing took 22 minutes at 6 threads for its first route (21,556, 9,678, 8,320, 437, 6, 0
+violations), whose antenna round then put 610 diodes and a second route ended at 0 again,
+with 23 antenna nets. No spacing violation is left at the partitions' edges.
+
+Extracted with the kit's via resistances, the routed top read -0.780 ns at ss (TNS
+-19.31 ns) and hold -0.125 ns at ss and -0.101 ns at ff. Its first repair round (T09-ECO1)
+repaired 141 slew and 96 capacitance misses (405 buffers, 98 resized cells), then setup (393
+resized) and hold (28 buffers); 52,191 of 54,216 nets kept their wires, and the incremental
+route converged (6,791, 1,537, 1,325, 69, 0) but left 97 antenna nets on the rerouted nets.
+Extracted again: -0.708 ns at ss (TNS -6.69 ns), hold +0.287 ns at ss and +0.051 ns at ff.
+
+A second repair round (T09-ECO2R, discarded) added 298 buffers for 57 slew and 96
+capacitance misses and resized 170 cells, and after its route the top read -3.347 ns at ss
+(TNS -22.96 ns): its new buf_1 repeaters sat on the record SRAMs' read data, one of them
+(``wire10920``) driving 146 fF with a 2.68 ns slew on the half cycle after the memory's read.
+The flow now repairs timing in the top's first round only (``ECO_REPAIR_ROUNDS = 1``), and
+the later rounds place diodes only. Round 2 (T09-ECO2) put the 97 diodes beside the pins
+that round 1 left over the antenna ratio and rerouted those 96 nets (599, 213, 236, 4, 0
+violations), leaving 27 antenna nets; round 3 (T09-ECO3) put 27 more (318, 44, 36, 1, 1, 0),
+and read -0.708 ns at ss (TNS -7.48 ns) before it, hold +0.044 ns at ff. ``make
+final-trig_top`` then wrote the finished database and a GDS of 334 MB with the partition's
+and the SRAMs' layouts merged. The final report, on the kit's via resistances, read
+-0.65 ns (21 endpoints, TNS -4.02 ns), hold met, 94 slew and 101 capacitance misses.
+
+The repair rounds of this top ran by hand with the stage's commands, one after another,
+while the scripts were being completed (the round count, the diode-only rounds and unique
+diode names came in during these runs); ``make eco-trig_top`` runs the same three rounds.
+The top ran on the partition's views of R18-ECO2 (``QUAD_FIT_VIEWS``), since the partition's
+later rounds ran at the same time.
+
+The port registers of the top spread over 1.26 to 3.35 ns in clk and 1.17 to 1.55 ns in
+pclk at the repair's reading, beyond what one buffer a register mends, so the top's repair
+only reports them (``ECO_PORT_SKEW_TARGET = none``).

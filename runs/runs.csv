@@ -34,3 +34,11 @@ T07,trig_top,RTL 56d8958 with the placed partition views,global route (stopped),
 T08,trig_top,RTL 56d8958 with the placed partition views,global route,-2.423 (global route),-84.26,+0.078 (ff),0,n/a,L core 16.894 mm2,placed -0.377 ns (3 endpoints); tree -0.551 ns,9ee989e,near-square pair boxes; global route converged in six rounds in 8.5 min with 3833 antenna diodes
 T08-DRT,trig_top,T08 database,detailed route and GDS (no repair after routing),n/a (not extracted),n/a,n/a,0,36 met1 spacing at the partitions' west edges; 21 antenna nets,L core 16.894 mm2,572 diodes after the first route,9ee989e,detailed route 1 h 41 min at 6 threads (27457 violations at iteration 0; 18 after the first route; 36 after the antenna round); GDS with the partition and SRAM cells left empty
 R18-ECO2,quad_fit,R18-DRT database,repair on the routed database then detailed route; finishing and GDS,-1.31 (final report; extracted),-15.81,+0.05 (ff; final report),0,0 (router); 29 antenna nets,1346000,184 resized 7 buffers 3 clones; 1 hold buffer; 376 slew misses left,f6fda87,the same repair as ECO1; incremental route converged to 0 again; no antenna round; setup -4.662 to -1.31 ns; not signed off
+R18-ECO3,quad_fit,R18-ECO2 database,repair round 2 on the routed database then detailed route,-0.288 (extracted with the kit's via resistances),-1.02,+0.053 (ff; extracted),n/a,0 (router); 38 antenna nets,1346000,78 slew and 25 capacitance misses repaired (51 resized 8 buffers); setup 76 resized 2 buffers; 3 hold buffers,ee1644d,369 nets rerouted and 110963 of 111344 kept their wires; incremental route 5310 930 586 91 19 19 0 in about 17 min; the same extraction read -1.942 on R18-ECO2 as sign-off did
+R18-ECO4,quad_fit,R18-ECO3 database,repair round 3 with the clock repairs and 46 antenna diodes,-3.655 (extracted),-4.17,+0.056 (ff; extracted),n/a,0 (router); 3 antenna nets,1346000,clkbuf_1 at u_config/inverse_store[8][26]; 5 gated registers moved to nearer leaves; 8 resized 1 buffer; 10 resized; 1 hold buffer,ee1644d,106 nets rerouted; incremental route 2408 395 261 10 1 1 0; one path at -3.45 ns behind a gate clone placed 230 um from its inputs' drivers (clone1543)
+R18-ECO5,quad_fit,R18-ECO4 database,repair round 4 then finishing GDS and views,0.00 (final report; worst slack +0.22),0.00,met (final report),n/a,0 (router); 2 antenna nets,1346000,6 resized 2 buffers (design); 16 resized (setup); 3 antenna diodes; a second clkbuf_1 at u_config/inverse_store[8][26],587a006,72 nets rerouted; incremental route 808 189 165 11 0; 81 slew misses at ss left in u_config
+T09,trig_top,RTL 56d8958 on the routed partition views of R18-ECO2,detailed route,-0.780 (extracted),-19.31,-0.101 (ff; extracted),0,0 (router); 23 antenna nets,L core 16.894 mm2,placed -0.167 ns; tree +0.299 ns and hold +0.100 ns at ff; 1.38 um partition keep-out with met1 strips,ee1644d,global route in 65 s (pin access 3 min) with 3014 diodes in five rounds; first detailed route 22 min at 6 threads: 21556 9678 8320 437 6 0; 610 diodes; second route 3842 1129 859 22 0
+T09-ECO1,trig_top,T09 database,repair round 1 on the routed database then detailed route,-0.708 (extracted),-6.69,+0.051 (ff; extracted),n/a,0 (router); 97 antenna nets,L core 16.894 mm2,141 slew and 96 capacitance misses (405 buffers 98 resized); setup 393 resized; 28 hold buffers; 23 antenna diodes,587a006,52191 of 54216 nets kept their wires; incremental route 6791 1537 1325 69 0
+T09-ECO2R,trig_top,T09-ECO1 database,repair round 2 (discarded),-3.347 (extracted),-22.96,+0.043 (ff; extracted),n/a,0 (router); 100 antenna nets,L core 16.894 mm2,298 buffers 29 resized (design); 170 resized (setup); 97 antenna diodes,587a006,buf_1 wire buffers on the record SRAMs' read data (wire10920 at 2.68 ns slew); the flow now repairs timing in one round only
+T09-ECO2,trig_top,T09-ECO1 database,diode round (no timing repair),-0.708 (extracted before round 3),-7.48,+0.044 (ff; extracted),n/a,0 (router); 27 antenna nets,L core 16.894 mm2,97 antenna diodes; 96 nets rerouted,587a006,incremental route 599 213 236 4 0
+T09-ECO3,trig_top,T09-ECO2 database,diode round then finishing and GDS; sign-off without DRC,-0.734 (sign-off; 47 endpoints),-7.49 (sign-off),-0.003 (ff; sign-off; 1 endpoint),n/a,0 (router); 13 antenna nets (sign-off); DRC not run,L core 16.894 mm2,27 antenna diodes; final report -0.65 ns (21 endpoints),587a006,incremental route 318 44 36 1 1 0; GDS 334 MB with the partition and SRAM layouts; 106 slew and 101 capacitance misses at ss in sign-off

@@ -324,9 +324,16 @@ proc net_wire {net} {
     if {$wire eq "NULL"} {
       complain "net $name has no routed wire"
     } else {
-      set iterator [odb::dbWirePathItr]
-      set path [odb::dbWirePath]
-      set shape [odb::dbWirePathShape]
+      # One iterator, path and shape serve every net: deleting them after
+      # a net crashed the next net's walk (T09's routed database)
+      if {![info exists ::wire_iterator]} {
+        set ::wire_iterator [odb::dbWirePathItr]
+        set ::wire_path [odb::dbWirePath]
+        set ::wire_shape [odb::dbWirePathShape]
+      }
+      set iterator $::wire_iterator
+      set path $::wire_path
+      set shape $::wire_shape
       $iterator begin $wire
       while {[$iterator getNextPath $path]} {
         while {[$iterator getNextShape $shape]} {
@@ -345,9 +352,6 @@ proc net_wire {net} {
           set extent [grow $extent [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
-      odb::delete_dbWirePathShape $shape
-      odb::delete_dbWirePath $path
-      odb::delete_dbWirePathItr $iterator
     }
   } elseif {$::state eq "global"} {
     set guides [$net getGuides]

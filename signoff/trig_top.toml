@@ -93,3 +93,48 @@ reason = "scan flops are swapped in after synthesis and the top's own chains are
 # ---------------------------------------------------------------------------
 # Power sources: the ring on the south and west edges, where the supply pads are
 # ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words: the slave decodes apb_paddr[15:2] and ignores apb_paddr[1:0] (interface, section 4)"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings (specification, section 10; interface, section 5)
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_clk.held", "u_rst_clk.meta"]
+reason = "rst_n is asserted asynchronously and released through the clk domain's two-stage synchronizer (specification, section 10.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_rst_pclk.held", "u_rst_pclk.meta"]
+reason = "presetn is asserted asynchronously and released through the pclk domain's two-stage synchronizer (specification, section 10.1)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.req", "u_cfg.ack"]
+reason = "four-phase request and acknowledge of the APB handshake, each level through a two-stage synchronizer of the receiving domain (specification, section 10.2)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.pclk_up", "u_cfg.clk_up"]
+reason = "each domain's reset state, a level that the other domain samples through a two-stage synchronizer (specification, section 10.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write"]
+reason = "address, write data and direction are pclk registers loaded only while the handshake is idle and held while the request is high; the clk side takes them on the synchronized request (specification, section 10.2)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.rsp_rdata", "u_cfg.rsp_err"]
+reason = "read data and error flag are held stable by the clk side while its acknowledge is high; the pclk side takes them on the synchronized acknowledge (specification, section 10.2)"

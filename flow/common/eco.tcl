@@ -42,10 +42,16 @@ set clock_rewire [eco_clock_far_sinks $::env(ECO_CLOCK_SINK_DISTANCE)]
 # Diodes for the antenna misses that the route before this round left
 source $::env(COMMON_TCL_DIR)/eco_antenna.tcl
 eco_antenna_diodes $::env(ECO_ANTENNA_REPORT) sky130_fd_sc_hd__diode_2
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -match_cell_footprint -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+# Rounds past the level's repair rounds (ECO_TIMING_REPAIR = 0) only place
+# the clock repairs and diodes, so that they reroute few nets besides
+if {$::env(ECO_TIMING_REPAIR)} {
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+} else {
+  puts "eco: no timing repair in this round"
+}
 
 # Legalization of the new and resized cells only
 set kept {}

@@ -42,6 +42,7 @@ proc eco_antenna_diodes {report diode_master} {
     if {[$mterm getSigType] eq "SIGNAL"} { set diode_pin $mterm }
   }
   set added 0
+  set ::eco_antenna_count 0
   foreach entry [eco_antenna_pins $report] {
     lassign $entry net_name pin_name
     # The report names nets and pins as the database does, brackets escaped
@@ -51,7 +52,14 @@ proc eco_antenna_diodes {report diode_master} {
     if {$net eq "NULL" || $inst eq "NULL"} {
       utl::error FLW 782 "antenna report names $net_name at $pin_name, which the database does not hold"
     }
-    set diode [odb::dbInst_create $block $master eco_antenna_$added]
+    # Names that earlier rounds took are skipped
+    while {[$block findInst eco_antenna_$::eco_antenna_count] ne "NULL"} {
+      incr ::eco_antenna_count
+    }
+    set diode [odb::dbInst_create $block $master eco_antenna_$::eco_antenna_count]
+    if {$diode eq "NULL"} {
+      utl::error FLW 783 "diode eco_antenna_$::eco_antenna_count could not be created"
+    }
     lassign [$inst getLocation] x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED

@@ -219,7 +219,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # ---------------------------------------------------------------------------
 
 # Setup and hold repair on extracted parasitics, then detailed routing of
-# the changed nets (flow/common/eco.tcl), as in the partition
+# the changed nets (flow/common/eco.tcl), as in the partition, in three
+# rounds. The first repair left 97 antenna nets on the nets that it
+# rerouted (run T09-ECO1), so the next two place only diodes (27 nets
+# were left after the second, run T09-ECO2). A second
+# repair round made setup worse, from -0.708 to -3.347 ns, with buf_1
+# wire buffers on the record SRAMs' read data (run T09-ECO2R).
+export ECO_ROUNDS        = 3
+export ECO_REPAIR_ROUNDS = 1
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 
