@@ -84,7 +84,8 @@ signoff:
 # ---------------------------------------------------------------------------
 # Flat timing of the top with its partitions
 # ---------------------------------------------------------------------------
-# Reads each level's final netlist and parasitics as sign-off wrote them
+# Reads each level's final netlist and parasitics as sign-off wrote them.
+# Every mode and corner runs; the target fails if any of them did.
 
 FLAT_TOP_OUT       ?= build/signoff/trig_top
 FLAT_PARTITION_OUT ?= build/signoff/quad_fit
@@ -94,6 +95,7 @@ FLAT_SRAM_LIBS      = $(foreach macro,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_s
 .PHONY: flat-timing
 flat-timing: kit-views
 	mkdir -p $(FLAT_DIR)
+	status=0; \
 	for mode in func shift; do \
 	  for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	    env MODE=$$mode CORNER=$$corner \
@@ -102,10 +104,11 @@ flat-timing: kit-views
 	      PARTITION_SPEF=$(FLAT_PARTITION_OUT)/parasitics/$$corner.spef \
 	      SRAM_LIBS="$(FLAT_SRAM_LIBS)" REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
 	      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
-	      > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
-	    grep '^RESULT' $(FLAT_DIR)/$${mode}_$$corner.rpt; \
+	      > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || { tail -n 5 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
+	    grep -s '^RESULT' $(FLAT_DIR)/$${mode}_$$corner.rpt; \
 	  done; \
-	done
+	done; \
+	exit $$status
 
 # The same run must fail on a partition without parasitics
 .PHONY: flat-timing-selftest

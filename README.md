@@ -30,12 +30,14 @@ finished databases (partition: `runs/R18-ECO5_signoff.txt`).
 | top level, after the tree | setup met at ss, hold met at ff | +0.299 ns at ss, hold +0.100 ns at ff | T09, ee1644d |
 | top level, global route | no overflow | no overflow, in 65 s | T09, ee1644d |
 | top level, routed, sign-off | setup and hold met | setup -0.734 ns in func at ss (47 of 7,913 endpoints, record SRAM read data to `u_record/capture`), hold -0.003 ns at ff (1 endpoint) (not met) | T09-ECO3, 587a006 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0 (DRC of the top's GDS not run) | R18-ECO5, T09-ECO3 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off (DRC of the top's GDS: see Open) | R18-ECO5, T09-ECO3 |
+| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3` (not met) | T09-ECO3, R18-ECO5 |
+| clock transition | 150 ps at tt (sign-off) | partition passes; top 279 ps on 143 pclk tree pins (not met) | R18-ECO5, T09-ECO3 |
 | antennas | no violation | partition 2 nets, top 13 nets (not met) | R18-ECO5, T09-ECO3 |
 | slew and capacitance | Liberty limits | partition 128 slew and 7 capacitance misses at ss; top 106 slew and 101 capacitance misses at ss, most at the record SRAMs' `dout1` pins (27.6 fF limit) (not met) | R18-ECO5, T09-ECO3 |
 | skew at the partition's port registers | 0.30 ns (sign-off) | passes sign-off's clocks check; the project's clock report gives 0.306 ns within the segment group (own limit 0.30) | R18-ECO5 |
-| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL and placed netlists) | bench `test=workload`, 471cbc4 |
-| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL and placed netlists) | bench `test=workload`, 471cbc4 |
+| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T09-ECO3 and R18-ECO5) | bench `test=workload`, `make bench-netlist`, 1c0482d |
+| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists) | bench `test=workload`, `make bench-netlist`, 1c0482d |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R18 |
@@ -69,11 +71,18 @@ Closed:
   partition's views, no global-route overflow, 0 router violations (the partitions' edges
   keep 1.38 um and a met1 strip, which ended T08's 36 spacing violations), one repair round
   and two diode rounds, GDS with the partition's and the SRAMs' layouts merged. Sign-off
-  without DRC: LVS, grid, equivalence, RTL match, gate simulation, crossings, structure,
-  power and corners pass (see Open).
+  without DRC (`runs/T09-ECO3_signoff.txt`): size, bench, coverage, mutants, equivalence,
+  RTL match, gate simulation, placement, grid, power, IR drop, routing, LVS, corners,
+  parasitics, SDC, constraints and exceptions pass, and crossings and structure pass with
+  the handshake's and resets' crossings listed (a run of their own).
+- Flat timing of both levels in func and shift at ss and ff, and the clock reports of both
+  finished levels (`runs/records.rst`, T09-ECO3 and R18-ECO5).
 - The project's checks on the final netlists: the scan shift through every chain of both
-  levels (4 chains of 1,398 flops in the partition, 20 chains and 25,607 flops at the top)
-  and the four-state reset simulation of the top pass.
+  levels (4 chains of 1,398 flops in the partition, 20 chains and 25,607 flops at the top),
+  the four-state reset simulation of the top (no unknown on `veto`, `ro_valid`,
+  `apb_pready`, `apb_pslverr`), and the bench on the top's final netlist with the
+  partitions' (40 runs, from all ones and three random starts: latency 19 clocks, fit_rate
+  1.0) pass.
 - Bus plan measured on the routed top (`doc/bus_plan.rst`, section 4.6).
 
 Open:
@@ -92,11 +101,15 @@ Open:
   to `u_record/capture` (the half cycle after the memory's falling-edge read, through the
   repeaters that the repair added); hold -0.003 ns at ff on `apb_pwdata[16]`; 106 slew and
   101 capacitance misses at ss, most at the record SRAMs' `dout1` pins, whose 27.6 fF limit
-  needs a buffer at each pin; 13 antenna nets. DRC of the top's GDS was not run (it is most
-  of a top's sign-off time). The top ran on the partition views of R18-ECO2; sign-off reads
-  those of R18-ECO5.
-- Flat timing of both levels and the bench on the final netlists; `make signoff` has not
-  been run end to end.
+  needs a buffer at each pin; 13 antenna nets; clock transition up to 279 ps at tt on the
+  pclk tree. The top was laid out on the partition's abstract of R18-ECO2, and sign-off's
+  macros check finds R18-ECO5's obstructions 0.5 um lower. Flat timing adds a 39 ps hold
+  miss at ff on the configuration address into `u_quad3`. The top's clock report gives
+  0.45 to 0.60 ns of skew in each partition's boundary group and 0.575 ns in the readout
+  group against the project's 0.30 ns. The top has no `runs/signoff.csv` row, and its
+  `levels` check waits for a partition that passes. DRC of the top's GDS ran on its own
+  after the rest (see `runs/records.rst`).
+- `make signoff` has not been run end to end; each of its parts ran on its own.
 - The top's port registers spread over 1.2 to 3.6 ns of clock arrival in clk (repair's
   reading), which the tree does not balance; the repair only reports them.
 
