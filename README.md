@@ -30,7 +30,7 @@ finished databases (partition: `runs/R18-ECO5_signoff.txt`).
 | top level, after the tree | setup met at ss, hold met at ff | +0.299 ns at ss, hold +0.100 ns at ff | T09, ee1644d |
 | top level, global route | no overflow | no overflow, in 65 s | T09, ee1644d |
 | top level, routed, sign-off | setup and hold met | setup -0.734 ns in func at ss (47 of 7,913 endpoints, record SRAM read data to `u_record/capture`), hold -0.003 ns at ff (1 endpoint) (not met) | T09-ECO3, 587a006 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off (DRC of the top's GDS: see Open) | R18-ECO5, T09-ECO3 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off, DRC not judged (see Open) | R18-ECO5, T09-ECO3 |
 | flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3` (not met) | T09-ECO3, R18-ECO5 |
 | clock transition | 150 ps at tt (sign-off) | partition passes; top 279 ps on 143 pclk tree pins (not met) | R18-ECO5, T09-ECO3 |
 | antennas | no violation | partition 2 nets, top 13 nets (not met) | R18-ECO5, T09-ECO3 |
@@ -103,15 +103,23 @@ Open:
   101 capacitance misses at ss, most at the record SRAMs' `dout1` pins, whose 27.6 fF limit
   needs a buffer at each pin; 13 antenna nets; clock transition up to 279 ps at tt on the
   pclk tree. The top was laid out on the partition's abstract of R18-ECO2, and sign-off's
-  macros check finds R18-ECO5's obstructions 0.5 um lower. Flat timing adds a 39 ps hold
+  macros check finds that R18-ECO5's obstructions start 0.535 um higher above the partition's bottom edge. Flat timing adds a 39 ps hold
   miss at ff on the configuration address into `u_quad3`. The top's clock report gives
   0.45 to 0.60 ns of skew in each partition's boundary group and 0.575 ns in the readout
   group against the project's 0.30 ns. The top has no `runs/signoff.csv` row, and its
-  `levels` check waits for a partition that passes. DRC of the top's GDS ran on its own
-  after the rest (see `runs/records.rst`).
+  `levels` check waits for a partition that passes. DRC of the top's GDS was started on its own
+  after the rest and had not finished when this was written (`runs/records.rst`, T09-ECO3):
+  the top's DRC is not judged.
 - `make signoff` has not been run end to end; each of its parts ran on its own.
 - The top's port registers spread over 1.2 to 3.6 ns of clock arrival in clk (repair's
   reading), which the tree does not balance; the repair only reports them.
+- Weaknesses found this time: the repair's port-skew mend judges a mean that mixes the slow
+  and fast corners' arrivals (it buffered `u_config/inverse_store[8][26]` twice); the setup
+  repair's gate cloning can leave weak drivers on long wires (R18-ECO4); the flat timing
+  script's boundary columns leave out the failing configuration-address hold path in func;
+  the repair rounds of R18 and T09 ran round by round with the stage's commands while the
+  scripts were being completed, so `make eco-quad_fit` and `make eco-trig_top` would run the
+  same rounds with the final scripts but have not been run end to end.
 
 ## Layout of the repository
 
