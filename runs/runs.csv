@@ -41,4 +41,4 @@ T09,trig_top,RTL 56d8958 on the routed partition views of R18-ECO2,detailed rout
 T09-ECO1,trig_top,T09 database,repair round 1 on the routed database then detailed route,-0.708 (extracted),-6.69,+0.051 (ff; extracted),n/a,0 (router); 97 antenna nets,L core 16.894 mm2,141 slew and 96 capacitance misses (405 buffers 98 resized); setup 393 resized; 28 hold buffers; 23 antenna diodes,587a006,52191 of 54216 nets kept their wires; incremental route 6791 1537 1325 69 0
 T09-ECO2R,trig_top,T09-ECO1 database,repair round 2 (discarded),-3.347 (extracted),-22.96,+0.043 (ff; extracted),n/a,0 (router); 100 antenna nets,L core 16.894 mm2,298 buffers 29 resized (design); 170 resized (setup); 97 antenna diodes,587a006,buf_1 wire buffers on the record SRAMs' read data (wire10920 at 2.68 ns slew); the flow now repairs timing in one round only
 T09-ECO2,trig_top,T09-ECO1 database,diode round (no timing repair),-0.708 (extracted before round 3),-7.48,+0.044 (ff; extracted),n/a,0 (router); 27 antenna nets,L core 16.894 mm2,97 antenna diodes; 96 nets rerouted,587a006,incremental route 599 213 236 4 0
-T09-ECO3,trig_top,T09-ECO2 database,diode round then finishing and GDS; sign-off without DRC,-0.734 (sign-off; 47 endpoints),-7.49 (sign-off),-0.003 (ff; sign-off; 1 endpoint),n/a,0 (router); 13 antenna nets (sign-off); DRC not run,L core 16.894 mm2,27 antenna diodes; final report -0.65 ns (21 endpoints),587a006,incremental route 318 44 36 1 1 0; GDS 334 MB with the partition and SRAM layouts; 106 slew and 101 capacitance misses at ss in sign-off
+T09-ECO3,trig_top,T09-ECO2 database,diode round then finishing and GDS; sign-off in two runs,-0.734 (sign-off; 47 endpoints),-7.49 (sign-off),-0.003 (ff; sign-off; 1 endpoint),n/a,0 (router); 13 antenna nets (sign-off); DRC passes (separate run; partition and SRAMs as black boxes),L core 16.894 mm2,27 antenna diodes; final report -0.65 ns (21 endpoints),587a006,incremental route 318 44 36 1 1 0; GDS 334 MB with the partition and SRAM layouts; 106 slew and 101 capacitance misses at ss in sign-off

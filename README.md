@@ -30,7 +30,7 @@ finished databases (partition: `runs/R18-ECO5_signoff.txt`).
 | top level, after the tree | setup met at ss, hold met at ff | +0.299 ns at ss, hold +0.100 ns at ff | T09, ee1644d |
 | top level, global route | no overflow | no overflow, in 65 s | T09, ee1644d |
 | top level, routed, sign-off | setup and hold met | setup -0.734 ns in func at ss (47 of 7,913 endpoints, record SRAM read data to `u_record/capture`), hold -0.003 ns at ff (1 endpoint) (not met) | T09-ECO3, 587a006 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off, DRC not judged (see Open) | R18-ECO5, T09-ECO3 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0; DRC (partition and SRAMs as black boxes), LVS and routing pass in sign-off | R18-ECO5, T09-ECO3 |
 | flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3` (not met) | T09-ECO3, R18-ECO5 |
 | clock transition | 150 ps at tt (sign-off) | partition passes; top 279 ps on 143 pclk tree pins (not met) | R18-ECO5, T09-ECO3 |
 | antennas | no violation | partition 2 nets, top 13 nets (not met) | R18-ECO5, T09-ECO3 |
@@ -71,7 +71,7 @@ Closed:
   partition's views, no global-route overflow, 0 router violations (the partitions' edges
   keep 1.38 um and a met1 strip, which ended T08's 36 spacing violations), one repair round
   and two diode rounds, GDS with the partition's and the SRAMs' layouts merged. Sign-off
-  without DRC (`runs/T09-ECO3_signoff.txt`): size, bench, coverage, mutants, equivalence,
+  in two runs (`runs/T09-ECO3_signoff.txt`): DRC, size, bench, coverage, mutants, equivalence,
   RTL match, gate simulation, placement, grid, power, IR drop, routing, LVS, corners,
   parasitics, SDC, constraints and exceptions pass, and crossings and structure pass with
   the handshake's and resets' crossings listed (a run of their own).
@@ -107,9 +107,8 @@ Open:
   miss at ff on the configuration address into `u_quad3`. The top's clock report gives
   0.45 to 0.60 ns of skew in each partition's boundary group and 0.575 ns in the readout
   group against the project's 0.30 ns. The top has no `runs/signoff.csv` row, and its
-  `levels` check waits for a partition that passes. DRC of the top's GDS was started on its own
-  after the rest and had not finished when this was written (`runs/records.rst`, T09-ECO3):
-  the top's DRC is not judged.
+  `levels` check waits for a partition that passes. DRC of the top's GDS ran on its own after the
+  rest and passed, with the partition and SRAMs as black boxes and density not checked.
 - `make signoff` has not been run end to end; each of its parts ran on its own.
 - The top's port registers spread over 1.2 to 3.6 ns of clock arrival in clk (repair's
   reading), which the tree does not balance; the repair only reports them.
