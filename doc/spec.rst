@@ -604,8 +604,8 @@ Z histogram                x = 2,471.5 to 2,871.5 and y = 1,907.90 to 2,305.40, 
                            pins at the L's inner corner
 Spine                      the rest of the top's own logic from the corridor to x = 3,467.48,
                            chiefly configuration and the APB slave
-Record memories            R0 at x = 5,040.68, ``u_mem0`` to ``u_mem3`` at y = 1,626.66,
-                           1,136.76, 646.86 and 156.96, 73.36 um apart
+Record memories            x = 5,040.68, ``u_mem0`` (MX) at y = 1,635.04, ``u_mem1`` (R0) at
+                           1,102.26, ``u_mem2`` (MX) at 606.94 and ``u_mem3`` (R0) at 67.26
 Record logic strip         x from 3,467.48 to 5,000.68 below the notch
 Notch                      free of cells and of the core's metal on every layer
 =========================  ====================================================================
@@ -614,7 +614,15 @@ Each line memory's ``addr1`` pins lie midway between the candidate pins of the t
 that its pair unit serves, because the hit masks drive ``addr1`` straight from the
 partitions. In R0 the line memory's ``dout1`` and ``clk1`` face north, ``addr1`` faces east
 and south, and the load port faces the column. The record memories' write port and ``clk0``
-face the record logic strip, and ``dout1`` faces the readout edge. The candidate buses of
+face the record logic strip. They stand in two pairs, each with one memory mirrored, so
+that the ``dout1`` edges of ``u_mem0`` and ``u_mem1``, and of ``u_mem2`` and ``u_mem3``,
+face each other across read channels of 116.24 and 123.14 um, and the write ports of ``u_mem1`` and
+``u_mem2`` face each other across a write channel of 78.78 um. Each read channel keeps
+27.20 um of rows between the two keep-outs, where the 64 capture registers of its
+memories are placed. Stacked alike in R0 with 73.36 um between them, the memories'
+keep-outs met in every channel, the capture registers were placed on the stack's west
+side up to 600 um from their pins, and the half cycle after the read failed by 0.734 ns
+with 148 fF on a ``dout1`` pin whose limit is 27.6 fF (run T09-ECO3). The candidate buses of
 quadrants 0 and 3 run in the bus corridor on the top's own met2 to met4, so ``quad_fit`` has
 no feedthrough. Partitions route on met1 to met4 and the top adds met5.
 
@@ -641,7 +649,10 @@ the resets, the test controls and the top's own scan chains under the spine, and
 --------------
 
 Every memory side carries pins, so every memory keeps at least 40 um clear on each side,
-and the record memories stand at least 60 um apart and 40 um clear of the ring. The macros
+and the record memories stand at least 60 um apart and 40 um clear of the ring. A record
+read channel also keeps at least 27 um of rows between its two keep-outs, which holds one
+met5 strap of each supply, because met4 straps in a narrower strip found no met5 strap
+of their own net (PDN-0110). The macros
 are also placed on the grids of the rows and of the supply straps, because pdngen leaves
 out a via wherever a strap covers the end of another shape only in part. Table 13 gives the
 rules.
@@ -661,7 +672,10 @@ met4 supply pin                              gets its whole via
 
 Each keep-out is therefore the 40 um halo, widened across the rows to the next line between
 two straps, and is blocked for cells. It is 20.40 um at each end of a partition, 43.34 to
-48.76 um below and above the line memories and 46.80 to 53.46 um at the record memories.
+48.76 um below and above the line memories and 40.10 to 52.30 um at the record memories.
+A halo box cannot be wider below a macro than above it, so where a record memory's
+keep-out is, its halo takes the width above on both sides, the hard blockage covers the
+whole keep-out, and the flow removes the rows under the blockage itself.
 
 13.4 Power grid
 ---------------
@@ -685,7 +699,13 @@ registers is 2.90 ns at ss_100C_1v60 and 1.17 ns at ff_n40C_1v95, measured on it
 The memories' clock pins are taken off the clock net before the tree is built and joined
 to the leaf of the register tree nearest each pin afterwards, because the tree builder
 would otherwise put them on the macro tree, well ahead of the registers that capture their
-read data. ``pclk`` has its own small tree in the south of the spine. The constraints are
+read data. ``pclk`` has its own small tree in the south of the spine. On a tree that
+small the builder clusters no sinks, and in run T09-ECO3 the ``pclk`` registers hung on
+four branch buffers whose nets spanned up to 1 mm, with a clock transition of 279 ps at
+tt_025C_1v80. After the tree, every leaf net whose sinks span more than 400 um has them
+grouped in squares of 200 um, each behind a ``clkbuf_8`` at its centre. In run T10 that
+applies to the four leaves of ``pclk``, of the APB request clock and of the configuration
+command clock. The constraints are
 read again once the tree exists, so that the port budgets count from the registers' mean
 arrival.
 

@@ -41,6 +41,9 @@ LAYERS = {"top": ("met1", "met5"), "partition": ("met1", "met4")}
 SUPPLY_LAYERS = {"top": {"met1", "met4", "met5"}}
 PARTITION = "quad_fit"
 SRAM_PINS = {"dout1": "north", "csb0": "west", "csb1": "east"}
+# Record SRAMs in facing pairs: u_mem0 and u_mem2 mirrored, read data south
+RECORD_SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+RECORD_SOUTH = ("u_mem0", "u_mem2")
 
 PASSING = "PASS"
 FAILING = "FAIL"
@@ -397,6 +400,8 @@ def check_orientation(design):
                 faults.append(f"{inst.getName()} is {inst.getOrient()}, partitions are R0")
         else:
             wanted = {pin + ("[0]" if pin == "dout1" else ""): side for pin, side in SRAM_PINS.items()}
+            if master == RECORD_SRAM and any(f"/{name}/" in inst.getName() for name in RECORD_SOUTH):
+                wanted["dout1[0]"] = "south"
         for pin, side in wanted.items():
             iterm = inst.findITerm(pin)
             if iterm is None:

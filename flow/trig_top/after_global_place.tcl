@@ -199,8 +199,7 @@ utl::info FLW 733 "$moved configuration station registers moved beside their par
 
 # Read data arrives after the falling edge, so every register loaded
 # straight from a dout pin goes just outside the keep-out at that pin. Where
-# the keep-out there meets a neighbour's (between stacked record SRAMs) or
-# the core edge, it goes to the west side at the pin's end of the macro.
+# no rows lie there, it goes to the west side at the pin's end of the macro.
 proc free_point {x y} {
   set block [ord::get_db_block]
   set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
@@ -228,8 +227,15 @@ foreach sram [$block getInsts] {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     if {$y >= [$box yMax] - $step} {
       set spot [list $x [expr {[$box yMax] + [$halo yMax] + $step}]]
+      set outward 1
     } else {
       set spot [list $x [expr {[$box yMin] - [$halo yMin] - $step}]]
+      set outward -1
+    }
+
+    # A keep-out can reach past the halo (record SRAMs)
+    for {set tries 0} {$tries < 40 && ![free_point {*}$spot]} {incr tries} {
+      lset spot 1 [expr {[lindex $spot 1] + $outward * [ord::microns_to_dbu 1.36]}]
     }
     if {![free_point {*}$spot]} {
       set spot [list [expr {[$box xMin] - [$halo xMin] - $step}] [lindex $spot 1]]

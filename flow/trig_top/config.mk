@@ -110,9 +110,12 @@ export TOP_PARTITION_HALO_X = 1.38
 # candidate, configuration and scan buses that run north and south there
 export TOP_BUS_CORRIDOR = 200
 
-# SRAM keep-out on every side, record SRAM spacing, SRAM top edge grid
+# SRAM keep-out on every side, record SRAM spacing, rows between the
+# keep-outs of a record read channel (64 capture registers), SRAM top edge
+# grid
 export TOP_MACRO_HALO      = 40
 export TOP_RECORD_GAP      = 60
+export TOP_RECORD_STRIP    = 27
 export TOP_SRAM_TOP_PITCH  = 6.9
 export TOP_SRAM_TOP_OFFSET = 0.8
 
@@ -191,6 +194,10 @@ export LEVEL_SDC_FILE         = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.10
 export TOP_CTS_SETUP_MARGIN   = 0.4
 export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_prepare.tcl
+
+# Leaf nets whose sinks span more than this are split into groups (cts.tcl)
+export TOP_LEAF_SPAN   = 400
+export TOP_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 
 # ---------------------------------------------------------------------------
@@ -228,7 +235,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export ECO_ROUNDS        = 3
 export ECO_REPAIR_ROUNDS = 1
 export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN  = 0.05
+export ECO_HOLD_MARGIN  = 0.08
 
 # Clock repairs of each round (flow/common/eco_clock.tcl), as in the
 # partition, but no port register gets a clock buffer of its own: on T09 the

@@ -96,6 +96,78 @@ foreach port {clk pclk} {
 }
 
 # ---------------------------------------------------------------------------
+# Long leaf nets
+# ---------------------------------------------------------------------------
+
+# On a small tree the builder clusters no sinks: pclk's registers hung on
+# four branch buffers, each net spanning up to 1 mm, and the clock
+# transition reached 279 ps at tt (run T09-ECO3). The sinks of every leaf
+# net that spans more than TOP_LEAF_SPAN are grouped in squares of half
+# that, each group behind a buffer of its own at its centre. Buffers on such
+# a net (delay and dummy loads of the builder) are grouped with the rest.
+# Nets with a macro clock pin keep their sinks: the SRAMs joined the leaf
+# nearest to their pin above.
+set leaf_span [ord::microns_to_dbu $::env(TOP_LEAF_SPAN)]
+set leaf_master [[ord::get_db] findMaster $::env(TOP_LEAF_BUFFER)]
+set long_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set sinks {}
+  set registers 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { set leaf 0; break }
+    if {![regexp {__(clkbuf|buf|clkdlybuf|dlygate|clkinv)} [$master getName]]} { incr registers }
+    lappend sinks $iterm
+  }
+  if {!$leaf || $registers < 4} continue
+  set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - $x0 + [tcl::mathfunc::max {*}$ys] - $y0}]
+  if {$span > $leaf_span} {
+    lappend long_leaves [list $net $sinks $x0 $y0 $span]
+  }
+}
+
+set square [expr {$leaf_span / 2}]
+set added 0
+foreach entry $long_leaves {
+  lassign $entry net sinks x0 y0 span
+  set groups [dict create]
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend groups [list [expr {($x - $x0) / $square}] [expr {($y - $y0) / $square}]] $iterm
+  }
+  set index 0
+  dict for {key members} $groups {
+    set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+    set name "[$net getName]_group$index"
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_$name"]
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block $name]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    incr index
+    incr added
+  }
+  utl::info FLW 745 [format "%s: %d sinks over %.0f um, in %d groups" [$net getName] [llength $sinks] \
+    [ord::dbu_to_microns $span] $index]
+}
+utl::info FLW 746 "$added leaf buffers on [llength $long_leaves] long leaf nets"
+
+# ---------------------------------------------------------------------------
 # Port budgets on the tree
 # ---------------------------------------------------------------------------
 

@@ -265,47 +265,136 @@ foreach inst [instances_of sky130_sram_1kbyte_1rw1r_32x256_8] {
   keep_out $inst $below $above
 }
 
-# Record SRAMs stacked below the notch, u_mem0 at the north, clear of the
-# ring and of the notch by the halo. R0: the write port's controls and clk0
-# face the record logic strip to the west, dout1 faces the readout edge.
+# Record SRAMs in two pairs below the notch, u_mem0 at the north. u_mem3
+# and u_mem1 are R0, u_mem2 and u_mem0 mirrored (MX), so that each pair's
+# dout1 edges face each other across a read channel and the write ports of
+# u_mem2 and u_mem1 face each other across the write channel. West and east
+# stay as in R0: the write port's controls and clk0 face the record logic
+# strip, csb1 the ring. A read channel keeps the full keep-out at both
+# edges and at least TOP_RECORD_STRIP of rows between them, where the
+# capture registers go. Stacked alike in R0 with 73 um between them, the
+# memories' keep-outs left no rows, the capture registers went to the
+# stack's west side up to 600 um from their pins, and the half cycle after
+# the read missed by 0.734 ns (run T09-ECO3).
 set records [instances_of sky130_sram_2kbyte_1rw1r_32x512_8]
 set record_master [[lindex $records 0] getMaster]
 set record_width  [um [$record_master getWidth]]
 set record_height [um [$record_master getHeight]]
 set record_x [snap [expr {$die_width - $ring_inner - $::halo - $record_width}] $::site_width down]
+set record_orient {0 MX 1 R0 2 MX 3 R0}
 
+# A mirrored memory's bottom edge lies where its dout1 pins sit on the same
+# routing grid as an R0 memory's pins below its top edge
+set pin_depth [expr {[pin_height $record_master dout1*] - $record_height}]
+set pin_depth [expr {2 * abs($pin_depth)}]
+set mx_offset [expr {$::env(TOP_SRAM_TOP_OFFSET) - $pin_depth}]
+
+# Allowed bottom edges of each orientation, clear of the met5 straps at the
+# supply pins (symmetric in the memory's height, so MX alike)
 set lowest  [expr {$ring_inner + $::halo}]
 set highest [expr {$notch_y - $ring_inner - $::halo}]
 set step $::env(TOP_SRAM_TOP_PITCH)
-set least_pitch [snap [expr {$record_height + $::env(TOP_RECORD_GAP)}] $step up]
-set stack {}
-foreach record_pitch [list $least_pitch [expr {$least_pitch + $step}] [expr {$least_pitch + 2 * $step}]] {
-  set stack_height [expr {3 * $record_pitch + $record_height}]
-  foreach bottom_top [sram_tops [expr {($lowest + $highest - $stack_height) / 2 + $record_height}]] {
-    if {$bottom_top - $record_height < $lowest || $bottom_top + 3 * $record_pitch > $highest} continue
-    set fits {}
-    for {set index 3} {$index >= 0} {incr index -1} {
-      set fit [sram_fit $record_master [expr {$bottom_top + (3 - $index) * $record_pitch}]]
-      if {![llength $fit]} break
-      dict set fits $index $fit
-    }
-    if {[dict size $fits] == 4} {
-      set stack $fits
-      break
-    }
+foreach orient {R0 MX} { set allowed($orient) {} }
+for {set k [expr {int($lowest / $step)}]} {$k * $step <= $highest} {incr k} {
+  foreach orient {R0 MX} y [list [expr {$k * $step + $::env(TOP_SRAM_TOP_OFFSET) - $record_height}] \
+                              [expr {$k * $step + $mx_offset}]] {
+    if {$y < $lowest || $y + $record_height > $highest || ![supply_clear $record_master $y]} continue
+    lappend allowed($orient) $y
   }
-  if {[llength $stack]} break
+}
+
+# Keep-out widths below and above a memory at y, each the halo widened to
+# the next strap gap
+proc record_keep_out {y height} {
+  set top [expr {$y + $height}]
+  return [list [expr {$y - [strap_gap [expr {$y - $::halo}] down]}] \
+               [expr {[strap_gap [expr {$top + $::halo}] up] - $top}]]
+}
+
+# Rows between the keep-outs of a memory at lower and one at upper
+proc record_strip {lower upper height} {
+  lassign [record_keep_out $lower $height] -> lower_above
+  lassign [record_keep_out $upper $height] upper_below
+  return [expr {($upper - $upper_below) - ($lower + $height + $lower_above)}]
+}
+
+# Lowest stack: each memory at the first allowed edge above the one below
+proc next_record {ys from strip_below lower height} {
+  foreach y $ys {
+    if {$y < $from} continue
+    if {$strip_below > 0 && [record_strip $lower $y $height] < $strip_below} continue
+    return $y
+  }
+  return {}
+}
+
+set stack {}
+set gap $::env(TOP_RECORD_GAP)
+set strip $::env(TOP_RECORD_STRIP)
+foreach y3 $allowed(R0) {
+  set y2 [next_record $allowed(MX) [expr {$y3 + $record_height + $gap}] $strip $y3 $record_height]
+  if {$y2 eq {}} break
+  set y1 [next_record $allowed(R0) [expr {$y2 + $record_height + $gap}] 0 $y2 $record_height]
+  if {$y1 eq {}} break
+  set y0 [next_record $allowed(MX) [expr {$y1 + $record_height + $gap}] $strip $y1 $record_height]
+  if {$y0 eq {}} break
+  set stack [list 3 $y3 2 $y2 1 $y1 0 $y0]
+  break
 }
 if {![llength $stack]} {
   utl::error FLW 705 "no record SRAM stack fits below the notch clear of the met5 straps"
 }
+
+# Each keep-out is a hard blockage with its rows removed. The instance halo,
+# at whose edges pdngen ends the met4 straps, is the keep-out too, but a
+# halo box cannot be wider below than above: there it takes the width above,
+# and the blockage the rest.
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set pieces {}
+    if {[$box xMin] < $x0} { lappend pieces [list [$box xMin] [expr {($x0 - [$box xMin]) / $pitch}]] }
+    if {[$box xMax] > $x1} {
+      set start [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+      lappend pieces [list $start [expr {([$box xMax] - $start) / $pitch}]]
+    }
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece x count
+      if {$count * $pitch < [dbu 14]} continue
+      odb::dbRow_create $block ${name}_$index $site $x $origin_y $orient $direction $count $pitch
+      incr index
+    }
+  }
+}
+
 foreach inst $records {
   regexp {u_mem(\d)/} [$inst getName] -> index
-  lassign [dict get $stack $index] y below above
-  place_fixed $inst $record_x $y R0
-  keep_out $inst $below $above
+  set y [dict get $stack $index]
+  place_fixed $inst $record_x $y [dict get $record_orient $index]
+  lassign [record_keep_out $y $record_height] below above
+  odb::dbBox_create $inst [dbu $::halo] [dbu [expr {min($below, $above)}]] [dbu $::halo] [dbu $above]
+  set box [$inst getBBox]
+  set keep_out [list [expr {[$box xMin] - [dbu $::halo]}] [expr {[$box yMin] - [dbu $below]}] \
+                     [expr {[$box xMax] + [dbu $::halo]}] [expr {[$box yMax] + [dbu $above]}]]
+  odb::dbBlockage_create $block {*}$keep_out
+  cut_rows {*}$keep_out
+  utl::info FLW 713 [format "%s %s at x %.2f y %.2f, keep-out %.2f below and %.2f above" [$inst getName] \
+    [dict get $record_orient $index] $record_x $y $below $above]
 }
-utl::info FLW 713 [format "record SRAMs at x %.2f, %.2f um apart" $record_x [expr {$record_pitch - $record_height}]]
+utl::info FLW 715 [format "record read channels with %.2f and %.2f um of rows, write channel %.2f um" \
+  [record_strip [dict get $stack 3] [dict get $stack 2] $record_height] \
+  [record_strip [dict get $stack 1] [dict get $stack 0] $record_height] \
+  [expr {[dict get $stack 1] - [dict get $stack 2] - $record_height}]]
 
 # ---------------------------------------------------------------------------
 # Notch
