@@ -83,11 +83,17 @@ proc figure {name value} {
   puts $report $line
 }
 
+# find_timing_paths gives the worst path of each path group in group order,
+# with asynchronous before clk, so the figure is the least of their slacks
 proc slack_of {paths} {
   if {[llength $paths] == 0} {
     return "none"
   }
-  return [format %.3f [get_property [lindex $paths 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format %.3f $worst]
 }
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -106,9 +112,15 @@ foreach partition $partitions {
     lappend inputs {*}[get_pins $partition/$pattern]
   }
 }
+set boundary_missing {}
 foreach {name pins} [list out $outputs in $inputs] {
-  figure "${name}_setup" [slack_of [find_timing_paths -path_delay max -through $pins -group_path_count 1]]
-  figure "${name}_hold"  [slack_of [find_timing_paths -path_delay min -through $pins -group_path_count 1]]
+  foreach {check delay} {setup max hold min} {
+    set slack [slack_of [find_timing_paths -path_delay $delay -through $pins -group_path_count 1]]
+    figure "${name}_$check" $slack
+    if {$slack eq "none"} {
+      lappend boundary_missing "${name}_$check"
+    }
+  }
 }
 close $report
 
@@ -140,6 +152,9 @@ figure unchecked $unconstrained
 close $report
 if {$unconstrained > 0} {
   fail "$unconstrained unconstrained or unclocked items, listed in $::env(REPORT).setup"
+}
+if {[llength $boundary_missing] > 0} {
+  fail "no timed path for [join $boundary_missing {, }]"
 }
 if {$setup_wns < 0 || $hold_wns < 0} {
   fail [format "setup slack %.3f ns, hold slack %.3f ns" $setup_wns $hold_wns]
