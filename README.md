@@ -31,7 +31,7 @@ finished databases (partition: `runs/R18-ECO5_signoff.txt`).
 | top level, global route | no overflow | no overflow, in 65 s | T09, ee1644d |
 | top level, routed, sign-off | setup and hold met | setup -0.734 ns in func at ss (47 of 7,913 endpoints, record SRAM read data to `u_record/capture`), hold -0.003 ns at ff (1 endpoint) (not met) | T09-ECO3, 587a006 |
 | routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0; DRC (partition and SRAMs as black boxes), LVS and routing pass in sign-off | R18-ECO5, T09-ECO3 |
-| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3` (not met) | T09-ECO3, R18-ECO5 |
+| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3`, a boundary path (not met) | T09-ECO3, R18-ECO5 |
 | clock transition | 150 ps at tt (sign-off) | partition passes; top 279 ps on 143 pclk tree pins (not met) | R18-ECO5, T09-ECO3 |
 | antennas | no violation | partition 2 nets, top 13 nets (not met) | R18-ECO5, T09-ECO3 |
 | slew and capacitance | Liberty limits | partition 128 slew and 7 capacitance misses at ss; top 106 slew and 101 capacitance misses at ss, most at the record SRAMs' `dout1` pins (27.6 fF limit) (not met) | R18-ECO5, T09-ECO3 |
@@ -76,7 +76,9 @@ Closed:
   parasitics, SDC, constraints and exceptions pass, and crossings and structure pass with
   the handshake's and resets' crossings listed (a run of their own).
 - Flat timing of both levels in func and shift at ss and ff, and the clock reports of both
-  finished levels (`runs/records.rst`, T09-ECO3 and R18-ECO5).
+  finished levels (`runs/records.rst`, T09-ECO3 and R18-ECO5). The flat timing's boundary
+  columns now take the worst path of every path group; rerun on T09's netlists, hold into
+  the partitions reads -0.039 ns at ff (it had read +1.050 ns).
 - The project's checks on the final netlists: the scan shift through every chain of both
   levels (4 chains of 1,398 flops in the partition, 20 chains and 25,607 flops at the top),
   the four-state reset simulation of the top (no unknown on `veto`, `ro_valid`,
@@ -94,9 +96,16 @@ Open:
   size (`signoff/pending`).
 - Partition (R18-ECO5): setup -0.267 ns at ss on 3 endpoints in the road fit
   (`g_road[1].u_road/mask_p3[0]` to `inv11_p4[3]`); 128 slew and 7 capacitance misses at ss,
-  most on select nets of the configuration store (`u_config`) that no repair round split;
-  2 antenna nets. The project's clock report reads 0.306 ns of skew within the segment
+  most on select nets of the configuration store (`u_config`) that no repair round split,
+  because the round's `repair_design` plans on its own wire estimate (EST-0027) and not on
+  the detoured routed wires (`runs/records.rst`; a per-net repair with a 150 um wire limit
+  cleared them on a copy, not yet routed or in the flow); 2 antenna nets. The project's clock report reads 0.306 ns of skew within the segment
   port group against its own 0.30 ns.
+- Top: run T10, from synthesis on R18-ECO5's views with the record SRAMs in facing pairs
+  (capture registers 46 to 52 um from their `dout1` pins after global placement, against
+  up to 600 um in T09) and long clock leaves split after the tree, was still running at the
+  end of this work and has no result past placement yet (`runs/records.rst`, T10). The
+  figures below are those of the last finished top.
 - Top (T09-ECO3): setup -0.734 ns at ss on 47 endpoints, all on the record SRAMs' read data
   to `u_record/capture` (the half cycle after the memory's falling-edge read, through the
   repeaters that the repair added); hold -0.003 ns at ff on `apb_pwdata[16]`; 106 slew and
@@ -114,8 +123,9 @@ Open:
   reading), which the tree does not balance; the repair only reports them.
 - Weaknesses found this time: the repair's port-skew mend judges a mean that mixes the slow
   and fast corners' arrivals (it buffered `u_config/inverse_store[8][26]` twice); the setup
-  repair's gate cloning can leave weak drivers on long wires (R18-ECO4); the flat timing
-  script's boundary columns leave out the failing configuration-address hold path in func;
+  repair's gate cloning can leave weak drivers on long wires (R18-ECO4); the repair
+  round's `repair_design` runs without a parasitics source for its own planning (EST-0027);
+  the top's capture register placement walks every instance for each pin (half an hour);
   the repair rounds of R18 and T09 ran round by round with the stage's commands while the
   scripts were being completed, so `make eco-quad_fit` and `make eco-trig_top` would run the
   same rounds with the final scripts but have not been run end to end.
