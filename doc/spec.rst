@@ -705,7 +705,7 @@ four branch buffers whose nets spanned up to 1 mm, with a clock transition of 27
 tt_025C_1v80. After the tree, every leaf net whose sinks span more than 400 um has them
 grouped in squares of 200 um, each behind a ``clkbuf_8`` at its centre. In run T10 that
 applies to the four leaves of ``pclk``, of the APB request clock and of the configuration
-command clock. The constraints are
+command clock, and to some leaves of three small gated clocks of the configuration unit. The constraints are
 read again once the tree exists, so that the port budgets count from the registers' mean
 arrival.
 

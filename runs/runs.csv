@@ -42,3 +42,4 @@ T09-ECO1,trig_top,T09 database,repair round 1 on the routed database then detail
 T09-ECO2R,trig_top,T09-ECO1 database,repair round 2 (discarded),-3.347 (extracted),-22.96,+0.043 (ff; extracted),n/a,0 (router); 100 antenna nets,L core 16.894 mm2,298 buffers 29 resized (design); 170 resized (setup); 97 antenna diodes,587a006,buf_1 wire buffers on the record SRAMs' read data (wire10920 at 2.68 ns slew); the flow now repairs timing in one round only
 T09-ECO2,trig_top,T09-ECO1 database,diode round (no timing repair),-0.708 (extracted before round 3),-7.48,+0.044 (ff; extracted),n/a,0 (router); 27 antenna nets,L core 16.894 mm2,97 antenna diodes; 96 nets rerouted,587a006,incremental route 599 213 236 4 0
 T09-ECO3,trig_top,T09-ECO2 database,diode round then finishing and GDS; sign-off in two runs,-0.734 (sign-off; 47 endpoints),-7.49 (sign-off),-0.003 (ff; sign-off; 1 endpoint),n/a,0 (router); 13 antenna nets (sign-off); DRC passes (separate run; partition and SRAMs as black boxes),L core 16.894 mm2,27 antenna diodes; final report -0.65 ns (21 endpoints),587a006,incremental route 318 44 36 1 1 0; GDS 334 MB with the partition and SRAM layouts; 106 slew and 101 capacitance misses at ss in sign-off
+T10,trig_top,RTL (freeze 56d8958) on R18-ECO5 views,clock tree (stopped in global routing),+0.095 (tree; ss; placement parasitics),0.00,-0.134 (ff; 1 endpoint),n/a,n/a,L core 16.894 mm2,65 leaf buffers on 17 long clock leaves,b7ad932,placed +0.293 ns; record SRAMs in facing pairs with capture registers 46 to 52 um from dout1

@@ -103,9 +103,10 @@ Open:
   port group against its own 0.30 ns.
 - Top: run T10, from synthesis on R18-ECO5's views with the record SRAMs in facing pairs
   (capture registers 46 to 52 um from their `dout1` pins after global placement, against
-  up to 600 um in T09) and long clock leaves split after the tree, was still running at the
-  end of this work and has no result past placement yet (`runs/records.rst`, T10). The
-  figures below are those of the last finished top.
+  up to 600 um in T09) and long clock leaves split after the tree: placed +0.293 ns, after
+  the tree +0.095 ns at ss with one hold miss of -0.134 ns at ff (a scan input), stopped in
+  global routing when this work ended (`runs/records.rst`, T10). The figures below are
+  those of the last finished top.
 - Top (T09-ECO3): setup -0.734 ns at ss on 47 endpoints, all on the record SRAMs' read data
   to `u_record/capture` (the half cycle after the memory's falling-edge read, through the
   repeaters that the repair added); hold -0.003 ns at ff on `apb_pwdata[16]`; 106 slew and
