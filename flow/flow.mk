@@ -312,7 +312,7 @@ quad_fit_GRT_INPUTS       = flow/quad_fit/route.tcl flow/common/antenna_repair.t
                             flow/common/tie_padding.tcl flow/common/slack_report.tcl
 quad_fit_ROUTE_INPUTS     =
 quad_fit_ECO_INPUTS       = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/kit_rc.tcl \
-                            flow/common/eco_clock.tcl flow/common/eco_antenna.tcl \
+                            flow/common/eco_clock.tcl flow/common/eco_antenna.tcl flow/common/eco_slew.tcl \
                             flow/common/tie_padding.tcl flow/common/slack_report.tcl \
                             constraints/quad_fit/flow.sdc constraints/quad_fit/func.sdc
 quad_fit_FINAL_INPUTS     = flow/common/final_rc.tcl flow/common/kit_rc.tcl

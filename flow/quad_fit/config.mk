@@ -153,6 +153,12 @@ export ECO_ROUNDS       = 4
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 
+# Nets that still miss slew or capacitance after the round's repair_design
+# are buffered every 150 um at most (flow/common/eco_slew.tcl): on detoured
+# routed wires repair_design's plan sees no miss (run R18-ECO5, 128 slew and
+# 7 capacitance misses at ss on 17 nets).
+export ECO_SLEW_LENGTH  = 150
+
 # Clock repairs of each round (flow/common/eco_clock.tcl): a port register
 # clocked more than 0.20 ns before the port registers' mean (sign-off allows
 # 0.30) gets a clkbuf_1 of its own, and a register more than 300 um from its
