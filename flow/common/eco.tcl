@@ -64,10 +64,14 @@ if {$::env(ECO_TIMING_REPAIR)} {
   puts "eco: no timing repair in this round"
 }
 
-# Legalization of the new and resized cells only
+# Legalization of the new and resized cells only. Tie cells stay movable as
+# well: the router's antenna diodes can abut one (run T10,
+# u_record/u_mem2/u_macro_33), and detailed_placement restores the padding of
+# tie_padding.tcl only around a cell that it may move.
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
   if {[dict exists $before $name] &&
       [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
