@@ -45,13 +45,17 @@ eco_antenna_diodes $::env(ECO_ANTENNA_REPORT) sky130_fd_sc_hd__diode_2
 # Rounds past the level's repair rounds (ECO_TIMING_REPAIR = 0) only place
 # the clock repairs and diodes, so that they reroute few nets besides
 # Without a parasitics source the repair plans new and changed nets on wire
-# load models (EST-0027), that is with almost no wire: they are estimated
-# from the placement instead, and the other nets keep their extracted
-# parasitics. With ECO_SLEW_LENGTH, the nets that still miss slew or
+# load models (EST-0027), that is with almost no wire. With ECO_ESTIMATE =
+# placement they are estimated from the placement instead, and the other
+# nets keep their extracted parasitics. On the top (run T10) repair_timing
+# then stopped with GRT-0703 after 300 iterations, so the top repairs
+# without a source. With ECO_SLEW_LENGTH, the nets that still miss slew or
 # capacitance after repair_design are buffered with that wire length limit
 # in um (eco_slew.tcl).
 if {$::env(ECO_TIMING_REPAIR)} {
-  est::set_parasitics_src placement
+  if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
+    est::set_parasitics_src placement
+  }
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   if {[info exists ::env(ECO_SLEW_LENGTH)] && $::env(ECO_SLEW_LENGTH) ne ""} {
     source $::env(COMMON_TCL_DIR)/eco_slew.tcl

@@ -158,6 +158,7 @@ export ECO_HOLD_MARGIN  = 0.05
 # routed wires repair_design's plan sees no miss (run R18-ECO5, 128 slew and
 # 7 capacitance misses at ss on 17 nets).
 export ECO_SLEW_LENGTH  = 150
+export ECO_ESTIMATE     = placement
 
 # Clock repairs of each round (flow/common/eco_clock.tcl): a port register
 # clocked more than 0.20 ns before the port registers' mean (sign-off allows
