@@ -52,7 +52,16 @@ eco_antenna_diodes $::env(ECO_ANTENNA_REPORT) sky130_fd_sc_hd__diode_2
 # without a source. With ECO_SLEW_LENGTH, the nets that still miss slew or
 # capacitance after repair_design are buffered with that wire length limit
 # in um (eco_slew.tcl).
-if {$::env(ECO_TIMING_REPAIR)} {
+# A sizing round (ECO_TIMING_REPAIR = size) repairs setup by cell sizes and
+# pin swaps only, and hold: the nets keep their routed wires and extracted
+# parasitics, so the repair reads what the next extraction will. On T10 the
+# first round's wire buffers (planned without wire) drove routed wires of
+# 180 fF at 3.3 ns from a buf_1.
+if {$::env(ECO_TIMING_REPAIR) eq "size"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+} elseif {$::env(ECO_TIMING_REPAIR)} {
   if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
     est::set_parasitics_src placement
   }

@@ -232,8 +232,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # were left after the second, run T09-ECO2). A second
 # repair round made setup worse, from -0.708 to -3.347 ns, with buf_1
 # wire buffers on the record SRAMs' read data (run T09-ECO2R).
-export ECO_ROUNDS        = 3
+# On T10 the first round's wire buffers, planned with no wire, came out of
+# routing driving up to 180 fF from a buf_1 (-0.899 ns at ss on the record
+# SRAMs' read address, run T10-ECO3), so a fourth round repairs setup by
+# sizing alone, on the routed wires, and hold.
+export ECO_ROUNDS        = 4
 export ECO_REPAIR_ROUNDS = 1
+export ECO_SIZING_ROUNDS = 4
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.08
 
