@@ -42,4 +42,7 @@ T09-ECO1,trig_top,T09 database,repair round 1 on the routed database then detail
 T09-ECO2R,trig_top,T09-ECO1 database,repair round 2 (discarded),-3.347 (extracted),-22.96,+0.043 (ff; extracted),n/a,0 (router); 100 antenna nets,L core 16.894 mm2,298 buffers 29 resized (design); 170 resized (setup); 97 antenna diodes,587a006,buf_1 wire buffers on the record SRAMs' read data (wire10920 at 2.68 ns slew); the flow now repairs timing in one round only
 T09-ECO2,trig_top,T09-ECO1 database,diode round (no timing repair),-0.708 (extracted before round 3),-7.48,+0.044 (ff; extracted),n/a,0 (router); 27 antenna nets,L core 16.894 mm2,97 antenna diodes; 96 nets rerouted,587a006,incremental route 599 213 236 4 0
 T09-ECO3,trig_top,T09-ECO2 database,diode round then finishing and GDS; sign-off in two runs,-0.734 (sign-off; 47 endpoints),-7.49 (sign-off),-0.003 (ff; sign-off; 1 endpoint),n/a,0 (router); 13 antenna nets (sign-off); DRC passes (separate run; partition and SRAMs as black boxes),L core 16.894 mm2,27 antenna diodes; final report -0.65 ns (21 endpoints),587a006,incremental route 318 44 36 1 1 0; GDS 334 MB with the partition and SRAM layouts; 106 slew and 101 capacitance misses at ss in sign-off
-T10,trig_top,RTL (freeze 56d8958) on R18-ECO5 views,clock tree (stopped in global routing),+0.095 (tree; ss; placement parasitics),0.00,-0.134 (ff; 1 endpoint),n/a,n/a,L core 16.894 mm2,65 leaf buffers on 17 long clock leaves,b7ad932,placed +0.293 ns; record SRAMs in facing pairs with capture registers 46 to 52 um from dout1
+T10,trig_top,RTL (freeze 56d8958) on R18-ECO5 views,clock tree then global and detailed routing,-0.583 (extracted; routed),-10.96,-0.076 (ff; extracted),0 (global route),0 (router); 6 antenna nets,L core 16.894 mm2,65 leaf buffers on 17 long clock leaves; 2937 diodes in global route and 331 in detailed route,b7ad932,placed +0.293 ns; tree +0.095 ns; global route -0.495 ns in 57 s; detailed route 38 min at 6 threads (21460 9878 8111 441 0)
+R19-ECO4,quad_fit,R18 routed database (5_3_routed),four repair rounds with placement estimates and slew buffering then finishing GDS and views; full sign-off,+0.042 (sign-off; ss),0.00,+0.069 (ff; sign-off),n/a,0 (router); DRC and LVS pass (sign-off); 1 antenna net,1346000,slew buffering on 13 and 8 nets in rounds 2 and 3; 68 antenna diodes over four rounds,468e025,no slew miss at any corner; 1 capacitance miss at ss (270.2 fF against 270.1); separate checkout of 468e025
+T10-ECO1,trig_top,T10 database,repair round 1 on the routed database then detailed route,-0.899 (extracted),-2.53,+0.079 (ff; extracted),n/a,0 (router),L core 16.894 mm2,125 slew misses (91 resized 12 buffers); setup 282 resized; 89 hold buffers; 6 antenna diodes,313b377,u_record/wire9618 buf_1 driving 179 fF at 3.28 ns on u_mem0 addr1[1]; two earlier starts stopped (DPL-0033 at a tie cell; GRT-0703 with placement estimates)
+T10-ECO3,trig_top,T10-ECO1 database,diode rounds 2 and 3 (no timing repair),-0.896 (extracted before round 4),-2.53,+0.078 (ff; extracted),n/a,0 (router); 2 antenna nets,L core 16.894 mm2,14 and 3 antenna diodes,313b377,round 3 read eco.tcl while it was edited and stopped after writing its database

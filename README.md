@@ -25,12 +25,12 @@ finished databases (partition: `runs/R18-ECO5_signoff.txt`).
 |---|---|---|---|
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
-| partition, routed, sign-off | setup and hold met in every mode and corner | setup -0.267 ns in func at ss (3 of 12,058 endpoints, TNS -0.364 ns), hold met (not met) | R18-ECO5, 587a006 |
+| partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.042 ns at ss, hold +0.069 ns at ff, in func and shift (met) | R19-ECO4, 468e025 |
 | top level, placed | WNS no worse than -0.59 ns | -0.167 ns | T09, ee1644d |
 | top level, after the tree | setup met at ss, hold met at ff | +0.299 ns at ss, hold +0.100 ns at ff | T09, ee1644d |
 | top level, global route | no overflow | no overflow, in 65 s | T09, ee1644d |
 | top level, routed, sign-off | setup and hold met | setup -0.734 ns in func at ss (47 of 7,913 endpoints, record SRAM read data to `u_record/capture`), hold -0.003 ns at ff (1 endpoint) (not met) | T09-ECO3, 587a006 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0; DRC (partition and SRAMs as black boxes), LVS and routing pass in sign-off | R18-ECO5, T09-ECO3 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R19-ECO4); top: router 0; DRC (partition and SRAMs as black boxes), LVS and routing pass in sign-off | R18-ECO5, T09-ECO3 |
 | flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3`, a boundary path (not met) | T09-ECO3, R18-ECO5 |
 | clock transition | 150 ps at tt (sign-off) | partition passes; top 279 ps on 143 pclk tree pins (not met) | R18-ECO5, T09-ECO3 |
 | antennas | no violation | partition 2 nets, top 13 nets (not met) | R18-ECO5, T09-ECO3 |
