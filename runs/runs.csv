@@ -46,3 +46,4 @@ T10,trig_top,RTL (freeze 56d8958) on R18-ECO5 views,clock tree then global and d
 R19-ECO4,quad_fit,R18 routed database (5_3_routed),four repair rounds with placement estimates and slew buffering then finishing GDS and views; full sign-off,+0.042 (sign-off; ss),0.00,+0.069 (ff; sign-off),n/a,0 (router); DRC and LVS pass (sign-off); 1 antenna net,1346000,slew buffering on 13 and 8 nets in rounds 2 and 3; 68 antenna diodes over four rounds,468e025,no slew miss at any corner; 1 capacitance miss at ss (270.2 fF against 270.1); separate checkout of 468e025
 T10-ECO1,trig_top,T10 database,repair round 1 on the routed database then detailed route,-0.899 (extracted),-2.53,+0.079 (ff; extracted),n/a,0 (router),L core 16.894 mm2,125 slew misses (91 resized 12 buffers); setup 282 resized; 89 hold buffers; 6 antenna diodes,313b377,u_record/wire9618 buf_1 driving 179 fF at 3.28 ns on u_mem0 addr1[1]; two earlier starts stopped (DPL-0033 at a tie cell; GRT-0703 with placement estimates)
 T10-ECO3,trig_top,T10-ECO1 database,diode rounds 2 and 3 (no timing repair),-0.896 (extracted before round 4),-2.53,+0.078 (ff; extracted),n/a,0 (router); 2 antenna nets,L core 16.894 mm2,14 and 3 antenna diodes,313b377,round 3 read eco.tcl while it was edited and stopped after writing its database
+T10-ECO4,trig_top,T10-ECO3 database,sizing round 4 (setup by sizes and pin swaps; hold) then finishing and GDS; sign-off without DRC,-0.077 (sign-off; 5 endpoints),-0.185 (sign-off),met (sign-off; every corner),n/a,0 (router); 2 antenna nets (sign-off),L core 16.894 mm2,42 resized 24 pin swaps (setup); 1 hold buffer; 2 antenna diodes,a12439a,104 slew and 1 capacitance misses at ss in sign-off; clock transition 336 ps on 22 pins; port register skew 0.610 ns; round 4 run by hand with the loop's commands

@@ -6,12 +6,13 @@ feed a top level (`trig_top`) that pairs opposite quadrants, fits a straight lin
 chamber, histograms the z origin, forms a 16-bit veto word every clock and keeps a record of
 every crossing in four SRAMs for readout on a Level-1 accept. Configuration is over APB.
 
-![quad_fit routed, run R18-ECO5](runs/quad_fit_routed.png)
+![quad_fit routed, run R19-ECO4](runs/quad_fit_routed.png)
 
-*`quad_fit` after detailed routing and four repair rounds on met1 to met4 (run R18-ECO5): 1,656 x 830 um,
+*`quad_fit` after detailed routing and four repair rounds on met1 to met4 (run R19-ECO4): 1,656 x 830 um,
 segments enter on the west edge, candidate and configuration leave on the east. The routed
-top level (run T09: the four partitions in the west column, the L with its notch at the
-northeast) is in `runs/trig_top_routed.png`.*
+top level (run T10-ECO4: the four partitions in the west column, the record SRAMs in two
+facing pairs at the east edge, the L with its notch at the northeast) is in
+`runs/trig_top_routed.png`.*
 
 The design is not signed off. Its status is given below.
 
@@ -19,31 +20,33 @@ The design is not signed off. Its status is given below.
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
-finished databases (partition: `runs/R18-ECO5_signoff.txt`).
+finished databases (partition: `runs/R19-ECO4_signoff.txt`; top: `runs/T10-ECO4_signoff.txt`).
+The top T10 was laid out and signed off on the partition's views of R18-ECO5, since R19
+ran beside it; the next top run reads R19-ECO4's.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
 | partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.042 ns at ss, hold +0.069 ns at ff, in func and shift (met) | R19-ECO4, 468e025 |
-| top level, placed | WNS no worse than -0.59 ns | -0.167 ns | T09, ee1644d |
-| top level, after the tree | setup met at ss, hold met at ff | +0.299 ns at ss, hold +0.100 ns at ff | T09, ee1644d |
-| top level, global route | no overflow | no overflow, in 65 s | T09, ee1644d |
-| top level, routed, sign-off | setup and hold met | setup -0.734 ns in func at ss (47 of 7,913 endpoints, record SRAM read data to `u_record/capture`), hold -0.003 ns at ff (1 endpoint) (not met) | T09-ECO3, 587a006 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R19-ECO4); top: router 0; DRC (partition and SRAMs as black boxes), LVS and routing pass in sign-off | R18-ECO5, T09-ECO3 |
-| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.734 ns (TNS -8.95 ns), boundary setup +0.872 ns; hold -0.039 ns at ff on the configuration address into `u_quad3`, a boundary path (not met) | T09-ECO3, R18-ECO5 |
-| clock transition | 150 ps at tt (sign-off) | partition passes; top 279 ps on 143 pclk tree pins (not met) | R18-ECO5, T09-ECO3 |
-| antennas | no violation | partition 2 nets, top 13 nets (not met) | R18-ECO5, T09-ECO3 |
-| slew and capacitance | Liberty limits | partition 128 slew and 7 capacitance misses at ss; top 106 slew and 101 capacitance misses at ss, most at the record SRAMs' `dout1` pins (27.6 fF limit) (not met) | R18-ECO5, T09-ECO3 |
-| skew at the partition's port registers | 0.30 ns (sign-off) | passes sign-off's clocks check; the project's clock report gives 0.306 ns within the segment group (own limit 0.30) | R18-ECO5 |
-| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T09-ECO3 and R18-ECO5) | bench `test=workload`, `make bench-netlist`, 1c0482d |
-| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists) | bench `test=workload`, `make bench-netlist`, 1c0482d |
+| top level, placed | WNS no worse than -0.59 ns | +0.293 ns | T10, b7ad932 |
+| top level, after the tree | setup met at ss, hold met at ff | +0.095 ns at ss, hold -0.134 ns at ff on 1 endpoint (mended after routing) | T10, b7ad932 |
+| top level, global route | no overflow | no overflow, in 57 s | T10, b7ad932 |
+| top level, routed, sign-off | setup and hold met | setup -0.077 ns in func at ss (5 of 7,926 endpoints, TNS -0.185 ns, pair unit arithmetic), hold met at every corner (not met) | T10-ECO4, a12439a |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off, DRC: see below | R19-ECO4, T10-ECO4 |
+| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.267 ns (TNS -1.64 ns; the partition's own path of R18-ECO5), boundary setup +0.721 ns into and +0.883 ns out of the partitions; hold -0.010 ns at ff into the partitions (TNS -0.03 ns) (not met) | T10-ECO4 with R18-ECO5 |
+| clock transition | 150 ps at tt (sign-off) | partition passes; top 336 ps on 22 of 3,243 clock pins, gated clocks of `u_cfg` (not met) | R19-ECO4, T10-ECO4 |
+| antennas | no violation | partition 1 net, top 2 nets (not met) | R19-ECO4, T10-ECO4 |
+| slew and capacitance | Liberty limits | partition: no slew miss, 1 capacitance pin 0.1 fF over at ss; top: 104 slew and 1 capacitance misses at ss on wire buffers of its first repair round, none at the record SRAMs' `dout1` (not met) | R19-ECO4, T10-ECO4 |
+| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | partition passes (the project's clock report: 0.308 ns in the segment group against its own 0.30); top 0.610 ns in clk on 3 of 148 port registers (not met) | R19-ECO4, T10-ECO4 |
+| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T10-ECO4 and R18-ECO5) | bench `test=workload`, `make bench-netlist` on T10-ECO4 |
+| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T10-ECO4 and R18-ECO5) | bench `test=workload`, `make bench-netlist` on T10-ECO4 |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R18 |
-| top utilization on the L core | 44% | 45.1% (floorplan check passes) | T09 |
-| channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T09 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | R18-ECO5, T09-ECO3 |
+| top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10 |
+| channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | R19-ECO4, T10-ECO4 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
 
@@ -61,31 +64,31 @@ Closed:
 - Top-level testbench, written from the specification, every run passing on the RTL with
   fit_rate 1.0 and latency 19 clocks; mutants (27 of 30, 18 of 20) and coverage in CI.
 - Both levels placed within the target on their floorplans (partition R10 -0.094 ns, top
-  T09 -0.167 ns), the floorplan check passing on both and failing on its bad inputs.
-- Partition routed and finished (R18-ECO5): detailed routing and four repair rounds on the
-  routed database, each on a fresh extraction with the kit's via resistances (which reads
-  what sign-off reads). Full sign-off: DRC, LVS, routing, placement, grid, equivalence,
-  RTL match, gate simulation, crossings, structure, IR drop, power, clocks, corners and
-  parasitics pass; setup, slew, capacitance, antennas and size are open (`signoff/pending`).
-- Top routed and finished through `make final-trig_top` (T09-ECO3): on the routed
-  partition's views, no global-route overflow, 0 router violations (the partitions' edges
-  keep 1.38 um and a met1 strip, which ended T08's 36 spacing violations), one repair round
-  and two diode rounds, GDS with the partition's and the SRAMs' layouts merged. Sign-off
-  in two runs (`runs/T09-ECO3_signoff.txt`): DRC, size, bench, coverage, mutants, equivalence,
-  RTL match, gate simulation, placement, grid, power, IR drop, routing, LVS, corners,
-  parasitics, SDC, constraints and exceptions pass, and crossings and structure pass with
-  the handshake's and resets' crossings listed (a run of their own).
-- Flat timing of both levels in func and shift at ss and ff, and the clock reports of both
-  finished levels (`runs/records.rst`, T09-ECO3 and R18-ECO5). The flat timing's boundary
-  columns now take the worst path of every path group; rerun on T09's netlists, hold into
-  the partitions reads -0.039 ns at ff (it had read +1.050 ns).
-- The project's checks on the final netlists: the scan shift through every chain of both
-  levels (4 chains of 1,398 flops in the partition, 20 chains and 25,607 flops at the top),
-  the four-state reset simulation of the top (no unknown on `veto`, `ro_valid`,
-  `apb_pready`, `apb_pslverr`), and the bench on the top's final netlist with the
-  partitions' (40 runs, from all ones and three random starts: latency 19 clocks, fit_rate
-  1.0) pass.
-- Bus plan measured on the routed top (`doc/bus_plan.rst`, section 4.6).
+  T10 +0.293 ns), the floorplan check passing on both (T10: 45.1% of the L core, 40.8 um
+  channels, record SRAMs in facing pairs) and failing on its bad inputs.
+- Partition routed, repaired and finished (R19-ECO4): detailed routing of R18 and four
+  repair rounds on the routed database, each on a fresh extraction with the kit's via
+  resistances, with the new nets estimated from the placement and the nets that
+  `repair_design` leaves over their slew limit buffered by wire length. Full sign-off:
+  setup and hold met in every mode and corner (+0.042 ns at ss, +0.069 ns at ff), no slew
+  miss, and DRC, LVS, routing, placement, grid, equivalence, RTL match, gate simulation,
+  crossings, structure, clocks, IR drop, power, corners, parasitics, SDC, constraints,
+  exceptions, mutants, bench and coverage pass.
+- Top routed, repaired and finished through `make final-trig_top` (T10-ECO4): no
+  global-route overflow, 0 router violations, one repair round, two diode rounds and one
+  sizing round, GDS with the partition's and the SRAMs' layouts merged. Sign-off without
+  DRC (`runs/T10-ECO4_signoff.txt`): size, bench, coverage, mutants, structure, crossings,
+  equivalence, RTL match, gate simulation, placement, grid, power, IR drop, routing, LVS,
+  corners, parasitics, SDC, constraints, exceptions, goals and macros pass; hold is met at
+  every corner, and no record SRAM output is over its capacitance limit.
+- Flat timing of both levels in func and shift at ss and ff (T10-ECO4 with R18-ECO5), and
+  the clock report of the finished partition (R19-ECO4).
+- The project's checks on the final netlists of T10-ECO4 with R18-ECO5: the scan shift
+  through all 20 top chains (25,607 flops), the four-state reset simulation (1,633
+  samples, no unknown on `veto`, `ro_valid`, `apb_pready`, `apb_pslverr`) and the bench
+  (40 runs from all ones and three random starts: latency 19 clocks, fit_rate 1.0) pass.
+- Bus plan measured on the routed top of T09 (`doc/bus_plan.rst`, section 4.6); not yet
+  measured again on T10.
 
 Open:
 
@@ -94,42 +97,35 @@ Open:
   12). The locked planned sizes (`cells = 34000` for the partition, `32000` for the top)
   are twice the requirements' estimates, and the partition exceeds 1.5 times its planned
   size (`signoff/pending`).
-- Partition (R18-ECO5): setup -0.267 ns at ss on 3 endpoints in the road fit
-  (`g_road[1].u_road/mask_p3[0]` to `inv11_p4[3]`); 128 slew and 7 capacitance misses at ss,
-  most on select nets of the configuration store (`u_config`) that no repair round split,
-  because the round's `repair_design` plans on its own wire estimate (EST-0027) and not on
-  the detoured routed wires (`runs/records.rst`; a per-net repair with a 150 um wire limit
-  cleared them on a copy, not yet routed or in the flow); 2 antenna nets. The project's clock report reads 0.306 ns of skew within the segment
-  port group against its own 0.30 ns.
-- Top: run T10, from synthesis on R18-ECO5's views with the record SRAMs in facing pairs
-  (capture registers 46 to 52 um from their `dout1` pins after global placement, against
-  up to 600 um in T09) and long clock leaves split after the tree: placed +0.293 ns, after
-  the tree +0.095 ns at ss with one hold miss of -0.134 ns at ff (a scan input), stopped in
-  global routing when this work ended (`runs/records.rst`, T10). The figures below are
-  those of the last finished top.
-- Top (T09-ECO3): setup -0.734 ns at ss on 47 endpoints, all on the record SRAMs' read data
-  to `u_record/capture` (the half cycle after the memory's falling-edge read, through the
-  repeaters that the repair added); hold -0.003 ns at ff on `apb_pwdata[16]`; 106 slew and
-  101 capacitance misses at ss, most at the record SRAMs' `dout1` pins, whose 27.6 fF limit
-  needs a buffer at each pin; 13 antenna nets; clock transition up to 279 ps at tt on the
-  pclk tree. The top was laid out on the partition's abstract of R18-ECO2, and sign-off's
-  macros check finds that R18-ECO5's obstructions start 0.535 um higher above the partition's bottom edge. Flat timing adds a 39 ps hold
-  miss at ff on the configuration address into `u_quad3`. The top's clock report gives
-  0.45 to 0.60 ns of skew in each partition's boundary group and 0.575 ns in the readout
-  group against the project's 0.30 ns. The top has no `runs/signoff.csv` row, and its
-  `levels` check waits for a partition that passes. DRC of the top's GDS ran on its own after the
-  rest and passed, with the partition and SRAMs as black boxes and density not checked.
-- `make signoff` has not been run end to end; each of its parts ran on its own.
+- Partition (R19-ECO4): one capacitance miss at ss (`u_config/_2403_/Y`, 270.2 fF against
+  270.1 fF) and one antenna net (`net1659` on met3). The project's clock report reads
+  0.308 ns of skew within the segment port group against its own 0.30 ns (sign-off's clocks
+  check passes), so `make clock-report-quad_fit` fails.
+- Top (T10-ECO4): setup -0.077 ns at ss on 5 endpoints in `u_pair_a`'s fit arithmetic
+  (`t1_t4[3]` to `a_low_t5[29]`); 104 slew and 1 capacitance misses at ss, on wire buffers
+  that the first repair round planned with no wire (`u_record/wire4525`, `wire9622` at
+  152 fF), 9 slew at tt and 4 at ff (`scan_out[1]`); 2 antenna nets on met1; clock
+  transition up to 336 ps at tt on 22 clock pins of gated clocks in `u_cfg`; port register
+  skew 0.610 ns in clk against 0.5 ns on 3 of 148 port registers. DRC of T10's GDS: see
+  `runs/T10-ECO4_signoff.txt` (a run of its own). Flat timing adds a 10 ps hold miss at ff
+  into the partitions (TNS -0.03 ns), and its worst setup (-0.267 ns) is R18-ECO5's own
+  path inside the partition, which R19-ECO4 meets. The top has no `runs/signoff.csv` row,
+  and its `levels` check reads R18-ECO5's run.
+- T10 ran on R18-ECO5's views; a top run on R19-ECO4's views has not been made.
+- `make signoff` has not been run end to end; each of its parts ran on its own. `make
+  eco-quad_fit` (R19) ran end to end in a separate checkout of commit 468e025; `make
+  eco-trig_top` has not: T10's round 4 ran by hand with the loop's own commands (see
+  `runs/records.rst`, T10 routing and repair rounds).
 - The top's port registers spread over 1.2 to 3.6 ns of clock arrival in clk (repair's
   reading), which the tree does not balance; the repair only reports them.
-- Weaknesses found this time: the repair's port-skew mend judges a mean that mixes the slow
-  and fast corners' arrivals (it buffered `u_config/inverse_store[8][26]` twice); the setup
-  repair's gate cloning can leave weak drivers on long wires (R18-ECO4); the repair
-  round's `repair_design` runs without a parasitics source for its own planning (EST-0027);
-  the top's capture register placement walks every instance for each pin (half an hour);
-  the repair rounds of R18 and T09 ran round by round with the stage's commands while the
-  scripts were being completed, so `make eco-quad_fit` and `make eco-trig_top` would run the
-  same rounds with the final scripts but have not been run end to end.
+- Weaknesses found: the repair's port-skew mend judges a mean that mixes the slow and fast
+  corners' arrivals (it buffered `u_config/inverse_store[8][26]` twice); the setup repair's
+  gate cloning can leave weak drivers on long wires (R18-ECO4); on the top, the repair
+  rounds still plan new nets with no wire (EST-0027), since with placement estimates
+  `repair_timing` stopped with GRT-0703, and its wire buffers then miss slew on their routed
+  wires; the top's capture register placement walks every instance for each pin (half an
+  hour); an OpenROAD run reads its script as it goes, so a script edited under a running
+  round changes that round (seen in T10's round 3).
 
 ## Layout of the repository
 
