@@ -324,6 +324,47 @@ fix that the next top run is to take. The candidate buses still need no station 
 their one. Most wire lies on met1 and met2, the lowest layers, because the router takes the
 free tracks nearest the pins; the met4 and met5 shares stay small under the supply straps.
 
+4.7 Routed top (run T10-ECO4)
+-----------------------------
+
+The report ran again on the finished top of run T10-ECO4 (``make bus-report``, as in 4.6:
+``6_final.odb`` after routing and its four repair rounds, the flow's extraction, propagated
+clocks, func at ss_100C_1v60, the partition's views of R18-ECO5). In T10 the record SRAMs
+stand in two facing pairs with their capture registers in the read channels between them.
+Table 9 gives the results.
+
+=====================  =============  ===============================  ==========  ========  ===========
+Bus                    Length mean /  Layers                           Repeaters   Stations  Worst slack
+                       max (um)                                        mean / max            (ns)
+=====================  =============  ===============================  ==========  ========  ===========
+Candidate, quadrant 0  563 / 1,663    met1 36%, met2 33%, met3 26%,    1.1 / 5     1         4.135
+                                      met4 4%, met5 2%
+Candidate, quadrant 1  1,264 / 2,212  met1 54%, met2 30%, met3 13%,    3.5 / 7     1         2.019
+                                      met4 2%
+Candidate, quadrant 2  1,891 / 3,017  met1 25%, met2 63%, met3 8%,     5.4 / 11    1         2.136
+                                      met4 5%
+Candidate, quadrant 3  1,672 / 3,197  met1 49%, met2 44%, met3 6%,     4.8 / 10    1         1.412
+                                      met4 1%
+Records                4,688 / 7,173  met1 49%, met2 29%, met3 13%,    10.9 / 126  1         6.030
+                                      met4 8%
+Readout                2,931 / 4,986  met1 48%, met2 46%, met3 4%,     4.8 / 10    2         4.079
+                                      met4 1%
+Configuration, q. 0    23 / 45        met1 20%, met2 27%, met3 53%     0.0 / 0     1         8.528
+Configuration, q. 1    34 / 578       met1 61%, met2 14%, met3 25%     0.2 / 1     1         7.551
+Configuration, q. 2    37 / 395       met1 45%, met2 11%, met3 42%,    0.0 / 1     1         7.909
+                                      met4 2%
+Configuration, q. 3    29 / 459       met1 54%, met2 11%, met3 35%     0.1 / 1     1         7.710
+Scan                   2,101 / 5,113  met1 12%, met2 76%, met3 4%,     3.5 / 10    0         2.399
+                                      met4 8%
+=====================  =============  ===============================  ==========  ========  ===========
+
+Every bus meets at ss with more than 1.4 ns. The readout, which missed by 0.652 ns in T09,
+now keeps 4.079 ns, with at most 10 repeaters on a bit (T09: 26): its memory reads land in
+capture registers beside the ``dout1`` pins. The tightest bus is quadrant 3's candidate
+(1.412 ns at ``u_pair_b/offset_t1[8]``), whose longest bit runs 3,197 um from the southwest
+partition to the pair unit. The candidate buses still need no station beyond their one, and
+most wire still lies on met1 and met2.
+
 5 Not measured yet
 ==================
 

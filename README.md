@@ -87,8 +87,8 @@ Closed:
   through all 20 top chains (25,607 flops), the four-state reset simulation (1,633
   samples, no unknown on `veto`, `ro_valid`, `apb_pready`, `apb_pslverr`) and the bench
   (40 runs from all ones and three random starts: latency 19 clocks, fit_rate 1.0) pass.
-- Bus plan measured on the routed top of T09 (`doc/bus_plan.rst`, section 4.6); not yet
-  measured again on T10.
+- Bus plan measured on the routed top of T10-ECO4 (`doc/bus_plan.rst`, section 4.7): every
+  bus meets at ss with 1.4 ns or more, the readout with 4.08 ns (T09: -0.652 ns).
 
 Open:
 
@@ -106,7 +106,9 @@ Open:
   that the first repair round planned with no wire (`u_record/wire4525`, `wire9622` at
   152 fF), 9 slew at tt and 4 at ff (`scan_out[1]`); 2 antenna nets on met1; clock
   transition up to 336 ps at tt on 22 clock pins of gated clocks in `u_cfg`; port register
-  skew 0.610 ns in clk against 0.5 ns on 3 of 148 port registers. DRC of T10's GDS: see
+  skew 0.610 ns in clk against 0.5 ns on 3 of 148 port registers, and the project's clock
+  report reads 0.535 ns in the segment group, 0.777 ns in readout, 0.593 ns in APB and 0.28
+  to 0.88 ns in the partitions' boundary groups against its own 0.30 ns. DRC of T10's GDS: see
   `runs/T10-ECO4_signoff.txt` (a run of its own). Flat timing adds a 10 ps hold miss at ff
   into the partitions (TNS -0.03 ns), and its worst setup (-0.267 ns) is R18-ECO5's own
   path inside the partition, which R19-ECO4 meets. The top has no `runs/signoff.csv` row,
