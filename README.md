@@ -33,7 +33,7 @@ ran beside it; the next top run reads R19-ECO4's.
 | top level, after the tree | setup met at ss, hold met at ff | +0.095 ns at ss, hold -0.134 ns at ff on 1 endpoint (mended after routing) | T10, b7ad932 |
 | top level, global route | no overflow | no overflow, in 57 s | T10, b7ad932 |
 | top level, routed, sign-off | setup and hold met | setup -0.077 ns in func at ss (5 of 7,926 endpoints, TNS -0.185 ns, pair unit arithmetic), hold met at every corner (not met) | T10-ECO4, a12439a |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off, DRC: see below | R19-ECO4, T10-ECO4 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off, DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R19-ECO4, T10-ECO4 |
 | flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.267 ns (TNS -1.64 ns; the partition's own path of R18-ECO5), boundary setup +0.721 ns into and +0.883 ns out of the partitions; hold -0.010 ns at ff into the partitions (TNS -0.03 ns) (not met) | T10-ECO4 with R18-ECO5 |
 | clock transition | 150 ps at tt (sign-off) | partition passes; top 336 ps on 22 of 3,243 clock pins, gated clocks of `u_cfg` (not met) | R19-ECO4, T10-ECO4 |
 | antennas | no violation | partition 1 net, top 2 nets (not met) | R19-ECO4, T10-ECO4 |
@@ -108,8 +108,9 @@ Open:
   transition up to 336 ps at tt on 22 clock pins of gated clocks in `u_cfg`; port register
   skew 0.610 ns in clk against 0.5 ns on 3 of 148 port registers, and the project's clock
   report reads 0.535 ns in the segment group, 0.777 ns in readout, 0.593 ns in APB and 0.28
-  to 0.88 ns in the partitions' boundary groups against its own 0.30 ns. DRC of T10's GDS: see
-  `runs/T10-ECO4_signoff.txt` (a run of its own). Flat timing adds a 10 ps hold miss at ff
+  to 0.88 ns in the partitions' boundary groups against its own 0.30 ns. DRC of T10's GDS passed in a run
+  of its own (114 minutes), with the partition and SRAMs as black boxes and density not
+  checked. Flat timing adds a 10 ps hold miss at ff
   into the partitions (TNS -0.03 ns), and its worst setup (-0.267 ns) is R18-ECO5's own
   path inside the partition, which R19-ECO4 meets. The top has no `runs/signoff.csv` row,
   and its `levels` check reads R18-ECO5's run.
