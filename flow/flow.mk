@@ -170,13 +170,16 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 # mends (round 1 those of detailed routing), and the last becomes
 # 5_route.odb. Rounds past ECO_REPAIR_ROUNDS (default: all) repair no
 # timing, and only place the clock repairs and diodes, except the rounds
-# that ECO_SIZING_ROUNDS lists, which repair timing by cell sizes only.
+# that ECO_SIZING_ROUNDS lists, which repair timing by cell sizes only, and
+# those that ECO_DESIGN_ROUNDS lists, which mend slew and capacitance on
+# placement estimates and then repair timing by sizes (eco.tcl).
 # TOP_AFTER_TREE gives
 # the top the partition views that carry the clock insertion, as its tree
 # stage had.
 $(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),1)
 $(1)_ECO_REPAIR_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_REPAIR_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),$$($(1)_ECO_ROUNDS))
 $(1)_ECO_SIZING_ROUNDS := $$(shell sed -n 's/^export ECO_SIZING_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
+$(1)_ECO_DESIGN_ROUNDS := $$(shell sed -n 's/^export ECO_DESIGN_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
 
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
@@ -185,6 +188,7 @@ $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	    [ $$$$round -gt 1 ] || { input=5_3_routed.odb; antennas=drt_antennas.log; }; \
 	    repair=1; [ $$$$round -le $$($(1)_ECO_REPAIR_ROUNDS) ] || repair=0; \
 	    case " $$($(1)_ECO_SIZING_ROUNDS) " in (*" $$$$round "*) repair=size ;; esac; \
+	    case " $$($(1)_ECO_DESIGN_ROUNDS) " in (*" $$$$round "*) repair=design ;; esac; \
 	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco$$$${round}_extract ECO_ODB=$$$$input ECO_STAGE=eco$$$$round > /dev/null && \
 	    grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco$$$${round}_extract.log && \

@@ -38,6 +38,11 @@ source $::env(COMMON_TCL_DIR)/eco_clock.tcl
 eco_clock_port_skew $::env(ECO_PORT_SKEW_TARGET) $::env(ECO_PORT_SKEW_LIMIT) $::env(ECO_CLOCK_BUFFER) \
   $::env(ECO_SKEW_SKIP_PORTS)
 set clock_rewire [eco_clock_far_sinks $::env(ECO_CLOCK_SINK_DISTANCE)]
+# The level's own repairs (ECO_LEVEL_TCL), which add the nets that they
+# change to clock_rewire
+if {[info exists ::env(ECO_LEVEL_TCL)] && $::env(ECO_LEVEL_TCL) ne ""} {
+  source $::env(ECO_LEVEL_TCL)
+}
 
 # Diodes for the antenna misses that the route before this round left
 source $::env(COMMON_TCL_DIR)/eco_antenna.tcl
@@ -57,7 +62,22 @@ eco_antenna_diodes $::env(ECO_ANTENNA_REPORT) sky130_fd_sc_hd__diode_2
 # parasitics, so the repair reads what the next extraction will. On T10 the
 # first round's wire buffers (planned without wire) drove routed wires of
 # 180 fF at 3.3 ns from a buf_1.
-if {$::env(ECO_TIMING_REPAIR) eq "size"} {
+# A design round (ECO_TIMING_REPAIR = design) mends slew and capacitance
+# with the new nets estimated from the placement, buffers what is left as
+# ECO_SLEW_LENGTH says, and then repairs setup by sizes only, and hold: on
+# the top the first round's repair_design, planned with no wire, left wire
+# buffers that drove 1 mm routed wires from a buf_1 (run T10-ECO4).
+if {$::env(ECO_TIMING_REPAIR) eq "design"} {
+  est::set_parasitics_src placement
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+  if {[info exists ::env(ECO_SLEW_LENGTH)] && $::env(ECO_SLEW_LENGTH) ne ""} {
+    source $::env(COMMON_TCL_DIR)/eco_slew.tcl
+    puts "eco: [eco_slew_buffers $::env(ECO_SLEW_LENGTH) 10] nets buffered after repair_design"
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
+} elseif {$::env(ECO_TIMING_REPAIR) eq "size"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose

@@ -14,6 +14,9 @@
 # buffers to the root. The tree builder names those nets clknet_leaf_N_TREE
 # (the last level) and clknet_L_N__leaf_TREE (level L); a register can hang
 # on either. Macros stay where the level's tree script put them.
+# A far sink with no such nearer net is reported, and listed in
+# ::eco_far_sinks by leaf net name ({iterm x y distance} each) for the
+# level's own repairs (ECO_LEVEL_TCL).
 proc eco_clock_far_sinks {max_um} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $max_um]
@@ -31,6 +34,7 @@ proc eco_clock_far_sinks {max_um} {
   }
   set rewire {}
   set moved 0
+  set ::eco_far_sinks [dict create]
   dict for {tree nets} $leaves {
     foreach entry $nets {
       lassign $entry net location
@@ -57,6 +61,7 @@ proc eco_clock_far_sinks {max_um} {
         if {$best eq "" || 2 * $best_distance > $distance} {
           utl::warn FLW 770 [format "%s: %.0f um from its leaf buffer, and no nearer leaf of %s" \
             [$inst getName] [ord::dbu_to_microns $distance] $tree]
+          dict lappend ::eco_far_sinks [$net getName] [list $iterm $sx $sy $distance]
           continue
         }
         $iterm disconnect
@@ -80,7 +85,7 @@ proc eco_register_clock_pins {pin} {
   }
   set cell [get_cells -of_objects $pin]
   set master [[sta::sta_to_db_inst $cell] getMaster]
-  if {![$master isSequential] || [string match *dlclkp* [$master getName]]} {
+  if {[$master isBlock] || ![$master isSequential] || [string match *dlclkp* [$master getName]]} {
     return {}
   }
   return [get_pins -of_objects $cell -filter "is_clock == 1"]
@@ -116,10 +121,12 @@ proc eco_clock_port_skew {target_ns limit_ns buffer_cell skip_ports} {
   foreach pin [lsort -unique $pins] {
     set clocks [lsort -unique [lmap clock [get_property $pin clocks] {get_full_name $clock}]]
     if {[llength $clocks] != 1} continue
-    set early [get_property $pin arrival_min_rise]
+    # The latest arrival is the slow corner's, where sign-off's port skew
+    # binds. Before run R20 this was the mean of the earliest and latest,
+    # that is of the fast and slow corners together.
     set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} continue
-    dict set arrivals [lindex $clocks 0] [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    if {![string is double -strict $late]} continue
+    dict set arrivals [lindex $clocks 0] [get_full_name $pin] $late
     dict set objects [get_full_name $pin] $pin
   }
   if {![dict size $arrivals]} {

@@ -21,6 +21,7 @@ proc eco_slew_buffers {max_length margin} {
   # stops the round rather than leave its net unrepaired.
   set nets [dict create]
   set lines 0
+  set clock_lines 0
   foreach line [split $text \n] {
     if {![string match {*(VIOLATED)*} $line]} continue
     incr lines
@@ -31,12 +32,22 @@ proc eco_slew_buffers {max_length margin} {
     if {$pin ne ""} {
       set net [get_nets -quiet -of_objects $pin]
     } else {
-      set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      # A port: its net by the database, since get_nets takes no port
+      set bterm [[ord::get_db_block] findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "" : [get_nets -quiet [[$bterm getNet] getName]]}]
     }
     if {$net eq ""} {
       utl::error FLW 783 "no net found for $name in the slew report"
     }
+    # Clock nets are the tree's: a data buffer does not go there.
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      incr clock_lines
+      continue
+    }
     dict set nets [get_full_name $net] $net
+  }
+  if {$clock_lines} {
+    utl::warn FLW 784 "$clock_lines slew or capacitance misses on clock nets left to the clock tree"
   }
   utl::info FLW 780 "$lines slew or capacitance misses on [dict size $nets] nets after repair_design"
 

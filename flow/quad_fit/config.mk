@@ -148,8 +148,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Setup and hold repair on extracted parasitics, then detailed routing of
 # the changed nets (flow/common/eco.tcl), in rounds: a round's rerouted
 # nets are only estimated while it repairs, so the next one judges them on
-# their routed wires (run R18-ECO2).
-export ECO_ROUNDS       = 4
+# their routed wires (run R18-ECO2). Four rounds left one capacitance pin
+# 0.1 fF over its limit and one antenna net (run R19-ECO4); a fifth round
+# mends what the fourth left.
+export ECO_ROUNDS       = 5
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 

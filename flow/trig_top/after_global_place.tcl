@@ -256,3 +256,94 @@ utl::info FLW 732 "$moved SRAM capture registers moved to their dout pins"
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Global placement leaves a port's buffer anywhere on the straight line
+# between the port and its logic, and repair_design does not buffer a net
+# that has a port on it: scan_out[1]'s buffer stood 2.8 mm from its pin and
+# drove the pin at 2.56 ns at ss (run T10-ECO4), and 35 port nets were over
+# the slew limit after the placement's repair. Each port buffer farther than
+# 50 um from its pin goes to the first free row point inward from the pin,
+# so that the long wire is on the logic's side, where repair_design buffers
+# it.
+# Rows by their height on the die, each a list of its x spans
+set row_spans [dict create]
+set row_base Inf
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  set row_base [expr {min($row_base, [$box yMin])}]
+  set row_height [$box dy]
+}
+# Keep-outs: blockages and macros with their halos
+set keep_outs [lmap blockage [$block getBlockages] {$blockage getBBox}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend keep_outs [$inst getBBox] }
+}
+set keep_outs [lmap box $keep_outs {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+proc row_point {x y} {
+  set bottom [expr {$::row_base + (($y - $::row_base) / $::row_height) * $::row_height}]
+  if {![dict exists $::row_spans $bottom]} { return {} }
+  foreach span [dict get $::row_spans $bottom] {
+    if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+      foreach box $::keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $bottom >= $y0 && $bottom <= $y1} { return {} }
+      }
+      return [list $x $bottom]
+    }
+  }
+  return {}
+}
+
+set moved 0
+set step [ord::microns_to_dbu 1.36]
+set near [ord::microns_to_dbu 50]
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match *__buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set pin [$bterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  if {abs($x - $px) + abs($y - $py) <= $near} continue
+  # Inward from the die edge that the pin is on: a pin reaches into the die
+  # across its edge, so a tall one is on a horizontal edge. Of the two ways
+  # across the edge, the one that meets a free row sooner (the other leaves
+  # the die or crosses a notch); along the edge where a keep-out lies inward.
+  if {[$pin dy] > [$pin dx]} {
+    set crossings {{0 1 0 -1} {1 0 -1 0}}
+  } else {
+    set crossings {{1 0 -1 0} {0 1 0 -1}}
+  }
+  set spot {}
+  foreach ways $crossings {
+    set best_k Inf
+    foreach {wx wy} $ways {
+      for {set k 1} {$k <= 220 && $k < $best_k} {incr k} {
+        set point [row_point [expr {$px + $k * $wx * $step}] [expr {$py + $k * $wy * $step}]]
+        if {[llength $point]} {
+          set spot $point
+          set best_k $k
+          set dx $wx
+          break
+        }
+      }
+    }
+    if {[llength $spot]} break
+  }
+  if {![llength $spot]} {
+    utl::warn FLW 734 "[$inst getName]: no free row within 300 um of port [$bterm getName]"
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[lindex $spot 0] - ($dx < 0 ? $width : 0)}] [lindex $spot 1]
+  incr moved
+}
+utl::info FLW 735 "$moved port buffers moved beside their ports"

@@ -195,6 +195,12 @@ export HOLD_SLACK_MARGIN      = 0.10
 export TOP_CTS_SETUP_MARGIN   = 0.4
 export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_prepare.tcl
 
+# A clock root moved to its pin gets a chain of repeaters, one for each
+# TOP_ROOT_REACH of the way to its sinks' centre, when one of them is
+# farther than that (cts.tcl)
+export TOP_ROOT_REACH    = 1000
+export TOP_ROOT_REPEATER = sky130_fd_sc_hd__clkbuf_16
+
 # Leaf nets whose sinks span more than this are split into groups (cts.tcl)
 export TOP_LEAF_SPAN   = 400
 export TOP_LEAF_BUFFER = sky130_fd_sc_hd__clkbuf_8
@@ -226,31 +232,48 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # ---------------------------------------------------------------------------
 
 # Setup and hold repair on extracted parasitics, then detailed routing of
-# the changed nets (flow/common/eco.tcl), as in the partition, in three
-# rounds. The first repair left 97 antenna nets on the nets that it
-# rerouted (run T09-ECO1), so the next two place only diodes (27 nets
-# were left after the second, run T09-ECO2). A second
-# repair round made setup worse, from -0.708 to -3.347 ns, with buf_1
-# wire buffers on the record SRAMs' read data (run T09-ECO2R).
-# On T10 the first round's wire buffers, planned with no wire, came out of
-# routing driving up to 180 fF from a buf_1 (-0.899 ns at ss on the record
-# SRAMs' read address, run T10-ECO3), so a fourth round repairs setup by
-# sizing alone, on the routed wires, and hold.
-export ECO_ROUNDS        = 4
+# the changed nets (flow/common/eco.tcl), as in the partition, in six
+# rounds. The first repairs slew, capacitance, setup and hold. Its repairs
+# are planned with no wire (placement estimates stopped repair_timing with
+# GRT-0703 on the top, run T10), and its wire buffers then drove 1 mm
+# routed wires from a buf_1 (run T10-ECO4: 104 slew misses at ss). Rounds 2
+# and 4 are design rounds: slew and capacitance on placement estimates,
+# the nets still over buffered every 200 um (eco_slew.tcl; the port nets
+# too, which repair_design leaves), then setup by sizes and hold. Rounds 3,
+# 5 and 6 place only the diodes for the antenna misses of the round before
+# (a design round with its clock repairs left 10 antenna nets on T10-ECO5,
+# run T10-ECO6).
+# A second full repair round had made setup worse, from -0.708 to
+# -3.347 ns, with buf_1 wire buffers on the record SRAMs' read data (run
+# T09-ECO2R).
+export ECO_ROUNDS        = 6
 export ECO_REPAIR_ROUNDS = 1
-export ECO_SIZING_ROUNDS = 4
-export ECO_SETUP_MARGIN = 0.05
-export ECO_HOLD_MARGIN  = 0.08
+export ECO_DESIGN_ROUNDS = 2 4
+export ECO_SLEW_LENGTH   = 200
+export ECO_SETUP_MARGIN  = 0.05
+export ECO_HOLD_MARGIN   = 0.08
 
-# Clock repairs of each round (flow/common/eco_clock.tcl), as in the
-# partition, but no port register gets a clock buffer of its own: on T09 the
-# top's port registers spread over 1.2 to 3.6 ns, beyond what one buffer
-# mends, so they are only reported.
-export ECO_PORT_SKEW_TARGET    = none
-export ECO_PORT_SKEW_LIMIT     = 0.30
+# Clock repairs of each round (flow/common/eco_clock.tcl). A port register
+# clocked more than 0.35 ns before its clock's port register mean at ss
+# (sign-off allows 0.5) gets a clkbuf_1 of its own: three record readout
+# registers were 0.61 ns early (run T10-ECO4). A register more than 200 um
+# from its leaf buffer moves to a nearer leaf of its tree, or gets a
+# clkbuf_4 leaf buffer of its own from the same branch
+# (flow/trig_top/eco_clock_top.tcl): u_cfg/in_access, 600 um from its leaf
+# buffer, switched in 336 ps at tt against 150 ps (run T10-ECO4).
+export ECO_PORT_SKEW_TARGET    = 0.35
+export ECO_PORT_SKEW_LIMIT     = 0.50
 export ECO_CLOCK_BUFFER        = sky130_fd_sc_hd__clkbuf_1
 export ECO_SKEW_SKIP_PORTS     = rst_n presetn scan_en test_mode scan_in*
-export ECO_CLOCK_SINK_DISTANCE = 300
+export ECO_CLOCK_SINK_DISTANCE = 200
+export ECO_LEVEL_TCL           = $(LEVEL_DIR)/eco_clock_top.tcl
+export ECO_CLOCK_CLONE_BUFFER  = sky130_fd_sc_hd__clkbuf_4
+# Registers and clock gates whose clock switches slower than this at ss get
+# a clkbuf_16 leaf buffer or one of their own (eco_clock_top.tcl)
+export ECO_CLOCK_SLEW_LIMIT    = 0.22
+# Own leaf buffers only in rounds 1 and 2, so that design round 4 repairs
+# setup and hold on their routed wires
+export ECO_CLOCK_LAST_ROUND    = 2
 
 # ---------------------------------------------------------------------------
 # Finishing

@@ -80,6 +80,7 @@ foreach entry $::sram_clock_pins {
 # port net ran up the spine: 0.57 pF behind the port's buf_2 model, 4.3 ns
 # of slew and 3.2 ns of delay at the slow corner. The cells that each clock
 # port drives move beside its pin, 20 um inside the core on the south edge.
+set moved_roots {}
 foreach port {clk pclk} {
   set bterm [$block findBTerm $port]
   set pin [[lindex [$bterm getBPins] 0] getBBox]
@@ -92,8 +93,63 @@ foreach port {clk pclk} {
     $inst setLocation [expr {$pin_x - [ord::microns_to_dbu 10]}] [expr {$pin_y + $offset}]
     incr offset [ord::microns_to_dbu 5.44]
     utl::info FLW 744 "clock root [$inst getName] moved beside pin $port"
+    lappend moved_roots $inst
   }
 }
+
+# A moved root then drives its whole first level from the edge: clknet_0_clk
+# ran 2.6 mm from the south edge to the centre of its two sinks, which it
+# reached at up to 0.797 ns at ss against 0.75 (run T10-ECO6). Where the
+# sinks of a moved root lie farther than TOP_ROOT_REACH from it, a chain of
+# repeaters (TOP_ROOT_REPEATER), one for each TOP_ROOT_REACH of the way,
+# evenly spaced on the line from the root to the sinks' centre, drives
+# them, so that they stay balanced.
+set reach [ord::microns_to_dbu $::env(TOP_ROOT_REACH)]
+set repeater_master [[ord::get_db] findMaster $::env(TOP_ROOT_REPEATER)]
+set repeaters 0
+foreach inst $moved_roots {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+  }
+  if {$output eq ""} continue
+  lassign [$inst getLocation] rx ry
+  set loads {}
+  set far 0
+  set sx 0
+  set sy 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $rx) + abs($y - $ry) > $reach} { set far 1 }
+    lappend loads $iterm
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  if {!$far} continue
+  set cx [expr {$sx / [llength $loads]}]
+  set cy [expr {$sy / [llength $loads]}]
+  set count [expr {max(1, (abs($cx - $rx) + abs($cy - $ry)) / $reach)}]
+  foreach iterm $loads { $iterm disconnect }
+  set feed $output
+  for {set k 1} {$k <= $count} {incr k} {
+    set name [$output getName]_rep$k
+    set repeater [odb::dbInst_create $block $repeater_master clkbuf_$name]
+    $repeater setLocation [expr {$rx + ($cx - $rx) * $k / ($count + 1)}] \
+      [expr {$ry + ($cy - $ry) * $k / ($count + 1)}]
+    $repeater setPlacementStatus PLACED
+    set next [odb::dbNet_create $block $name]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $next
+    set feed $next
+    incr repeaters
+  }
+  foreach iterm $loads { $iterm connect $feed }
+  utl::info FLW 747 [format "%s: %d sinks behind %d repeaters towards %.0f %.0f um" [$output getName] \
+    [llength $loads] $count [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+}
+utl::info FLW 748 "$repeaters clock root repeaters"
 
 # ---------------------------------------------------------------------------
 # Long leaf nets
