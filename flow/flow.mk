@@ -172,7 +172,8 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 # timing, and only place the clock repairs and diodes, except the rounds
 # that ECO_SIZING_ROUNDS lists, which repair timing by cell sizes only, and
 # those that ECO_DESIGN_ROUNDS lists, which mend slew and capacitance on
-# placement estimates and then repair timing by sizes (eco.tcl).
+# placement estimates and then repair timing by sizes (eco.tcl). The rounds
+# that ECO_ESTIMATE_ROUNDS lists repair with ECO_ESTIMATE = placement.
 # TOP_AFTER_TREE gives
 # the top the partition views that carry the clock insertion, as its tree
 # stage had.
@@ -180,6 +181,7 @@ $(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJEC
 $(1)_ECO_REPAIR_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_REPAIR_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),$$($(1)_ECO_ROUNDS))
 $(1)_ECO_SIZING_ROUNDS := $$(shell sed -n 's/^export ECO_SIZING_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
 $(1)_ECO_DESIGN_ROUNDS := $$(shell sed -n 's/^export ECO_DESIGN_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
+$(1)_ECO_ESTIMATE_ROUNDS := $$(shell sed -n 's/^export ECO_ESTIMATE_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
 
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
@@ -189,13 +191,14 @@ $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	    repair=1; [ $$$$round -le $$($(1)_ECO_REPAIR_ROUNDS) ] || repair=0; \
 	    case " $$($(1)_ECO_SIZING_ROUNDS) " in (*" $$$$round "*) repair=size ;; esac; \
 	    case " $$($(1)_ECO_DESIGN_ROUNDS) " in (*" $$$$round "*) repair=design ;; esac; \
+	    estimate=; case " $$($(1)_ECO_ESTIMATE_ROUNDS) " in (*" $$$$round "*) estimate=ECO_ESTIMATE=placement ;; esac; \
 	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco$$$${round}_extract ECO_ODB=$$$$input ECO_STAGE=eco$$$$round > /dev/null && \
 	    grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco$$$${round}_extract.log && \
 	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco.tcl \
 	      RUN_LOG_NAME_STEM=5_4_eco$$$$round ECO_ODB=$$$$input ECO_STAGE=eco$$$$round \
 	      ECO_ANTENNA_REPORT=$(call level_dir,$(1))/reports/$$$$antennas ECO_TIMING_REPAIR=$$$$repair \
-	      ECO_OUTPUT=5_route_eco$$$$round.odb > /dev/null && \
+	      ECO_OUTPUT=5_route_eco$$$$round.odb $$$$estimate > /dev/null && \
 	    grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco$$$$round.log || exit 1; \
 	  done && \
 	  cp $$($(1)_RESULTS)/5_route_eco$$($(1)_ECO_ROUNDS).odb $$($(1)_RESULTS)/5_route.odb, \

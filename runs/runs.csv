@@ -47,3 +47,8 @@ R19-ECO4,quad_fit,R18 routed database (5_3_routed),four repair rounds with place
 T10-ECO1,trig_top,T10 database,repair round 1 on the routed database then detailed route,-0.899 (extracted),-2.53,+0.079 (ff; extracted),n/a,0 (router),L core 16.894 mm2,125 slew misses (91 resized 12 buffers); setup 282 resized; 89 hold buffers; 6 antenna diodes,313b377,u_record/wire9618 buf_1 driving 179 fF at 3.28 ns on u_mem0 addr1[1]; two earlier starts stopped (DPL-0033 at a tie cell; GRT-0703 with placement estimates)
 T10-ECO3,trig_top,T10-ECO1 database,diode rounds 2 and 3 (no timing repair),-0.896 (extracted before round 4),-2.53,+0.078 (ff; extracted),n/a,0 (router); 2 antenna nets,L core 16.894 mm2,14 and 3 antenna diodes,313b377,round 3 read eco.tcl while it was edited and stopped after writing its database
 T10-ECO4,trig_top,T10-ECO3 database,sizing round 4 (setup by sizes and pin swaps; hold) then finishing and GDS; sign-off without DRC,-0.077 (sign-off; 5 endpoints),-0.185 (sign-off),met (sign-off; every corner),n/a,0 (router); 2 antenna nets (sign-off),L core 16.894 mm2,42 resized 24 pin swaps (setup); 1 hold buffer; 2 antenna diodes,a12439a,104 slew and 1 capacitance misses at ss in sign-off; clock transition 336 ps on 22 pins; port register skew 0.610 ns; round 4 run by hand with the loop's commands
+R20-ECO5,quad_fit,R18 routed database (5_3_routed),five repair rounds (make final-quad_fit views-quad_fit at 152b3bc) then finishing GDS and views; full sign-off,+0.056 (sign-off; ss),0.00,+0.070 (ff; sign-off),n/a,0 (router); DRC and LVS pass (sign-off); 1 antenna net,1346000,rounds 1 to 4 as R19 net for net; round 5: 1 diode and 2 cells sized,152b3bc,1 capacitance miss at ss (270.2 fF against 270.1) and net1659 as in R19-ECO4
+T10-ECO5,trig_top,T10-ECO4 database on R19-ECO4 views (study),design round (repair_design on placement estimates; slew buffering every 200 um; setup by sizes; hold) with clock leaf buffers for far sinks and port-skew buffers,-0.085 (sign-off slack check; 5 endpoints),n/a,+0.030 (ff; sign-off),n/a,0 (router); 5 antenna nets,L core 16.894 mm2,14 nets buffered (scan_out and ro_data port nets); 4 port-skew clkbuf_1; 10 clkbuf_4 leaf buffers for 17 sinks,152b3bc (working copy),8 slew misses at ss (104 in T10-ECO4); port skew 0.445 ns passes; clock transition 245 ps on 15 pins at tt; separate checkout; hand-run
+T10-ECO6,trig_top,T10-ECO5 database (study),design round with the slow-clock repair,-0.279 (sign-off slack check; 3 endpoints),n/a,-0.038 (ff; sign-off),n/a,0 (router); 10 antenna nets,L core 16.894 mm2,4 clkbuf_8 leaf buffers to clkbuf_16; 7 own leaf buffers,152b3bc (working copy),clocks check passes (transition and port skew); setup and hold miss on configuration registers whose clock changed; separate checkout; hand-run
+T10-ECO7,trig_top,T10-ECO6 database (study),design round without clock changes,-0.144 (sign-off slack check; 3 endpoints),n/a,+0.070 (sign-off),n/a,0 (router); 5 antenna nets,L core 16.894 mm2,26 cells sized; hold buffers on 242 endpoints (ff margin 0.08),152b3bc (working copy),clock transition 131 ps at tt; 4 slew misses (clknet_0_clk 0.798 ns); separate checkout; hand-run
+T10-ECO8,trig_top,T10-ECO7 database (study),full repair round on placement estimates,-0.069 (sign-off slack check; 2 endpoints),n/a,+0.087 (sign-off),n/a,0 (router); 0 antenna nets (round's check),L core 16.894 mm2,3 setup buffers; 10 sized; hold on 18 endpoints; no GRT-0703,152b3bc (working copy),4 slew misses at ss (clknet_0_clk 0.799 ns); separate checkout; hand-run

@@ -232,23 +232,26 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # ---------------------------------------------------------------------------
 
 # Setup and hold repair on extracted parasitics, then detailed routing of
-# the changed nets (flow/common/eco.tcl), as in the partition, in six
+# the changed nets (flow/common/eco.tcl), as in the partition, in five
 # rounds. The first repairs slew, capacitance, setup and hold. Its repairs
 # are planned with no wire (placement estimates stopped repair_timing with
-# GRT-0703 on the top, run T10), and its wire buffers then drove 1 mm
-# routed wires from a buf_1 (run T10-ECO4: 104 slew misses at ss). Rounds 2
-# and 4 are design rounds: slew and capacitance on placement estimates,
-# the nets still over buffered every 200 um (eco_slew.tcl; the port nets
-# too, which repair_design leaves), then setup by sizes and hold. Rounds 3,
-# 5 and 6 place only the diodes for the antenna misses of the round before
-# (a design round with its clock repairs left 10 antenna nets on T10-ECO5,
-# run T10-ECO6).
-# A second full repair round had made setup worse, from -0.708 to
-# -3.347 ns, with buf_1 wire buffers on the record SRAMs' read data (run
-# T09-ECO2R).
-export ECO_ROUNDS        = 6
-export ECO_REPAIR_ROUNDS = 1
-export ECO_DESIGN_ROUNDS = 2 4
+# GRT-0703 on the top at -0.58 ns, run T10), and its wire buffers then
+# drove 1 mm routed wires from a buf_1 (run T10-ECO4: 104 slew misses at
+# ss). Round 2 is a design round: slew and capacitance on placement
+# estimates, the nets still over buffered every 200 um (eco_slew.tcl; the
+# port nets too, which repair_design leaves), then setup by sizes and hold
+# (T10-ECO5: 8 slew misses left). Its clock repairs are timed on their
+# routed wires only in round 3, a full repair on placement estimates, which
+# ran without GRT-0703 on a nearly met top and took setup from -0.144 to
+# -0.069 ns where sizing alone had left it (runs T10-ECO7 and T10-ECO8).
+# Rounds 4 and 5 place only the diodes for the antenna misses of the round
+# before. A second full repair with no wire had made setup worse, from
+# -0.708 to -3.347 ns, with buf_1 wire buffers on the record SRAMs' read
+# data (run T09-ECO2R).
+export ECO_ROUNDS          = 5
+export ECO_REPAIR_ROUNDS   = 3
+export ECO_DESIGN_ROUNDS   = 2
+export ECO_ESTIMATE_ROUNDS = 3
 export ECO_SLEW_LENGTH   = 200
 export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.08
@@ -271,8 +274,8 @@ export ECO_CLOCK_CLONE_BUFFER  = sky130_fd_sc_hd__clkbuf_4
 # Registers and clock gates whose clock switches slower than this at ss get
 # a clkbuf_16 leaf buffer or one of their own (eco_clock_top.tcl)
 export ECO_CLOCK_SLEW_LIMIT    = 0.22
-# Own leaf buffers only in rounds 1 and 2, so that design round 4 repairs
-# setup and hold on their routed wires
+# Own leaf buffers only in rounds 1 and 2, so that round 3 repairs setup
+# and hold on their routed wires
 export ECO_CLOCK_LAST_ROUND    = 2
 
 # ---------------------------------------------------------------------------

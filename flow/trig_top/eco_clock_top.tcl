@@ -20,6 +20,7 @@ proc eco_clock_clone_leaves {far_sinks master_name} {
   set group_dbu [ord::microns_to_dbu 100]
   set rewire {}
   set count 0
+  set created 0
   set sinks 0
   dict for {leaf_name entries} $far_sinks {
     set leaf [$block findNet $leaf_name]
@@ -79,9 +80,10 @@ proc eco_clock_clone_leaves {far_sinks master_name} {
       }
       lappend rewire $leaf_name [$feed getName] [$net getName]
       incr count
+      incr created
     }
   }
-  puts "eco: $sinks clock sinks given $count leaf buffers of their own"
+  puts "eco: $sinks clock sinks given $created leaf buffers of their own"
   return $rewire
 }
 
