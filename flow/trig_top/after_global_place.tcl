@@ -200,12 +200,17 @@ utl::info FLW 733 "$moved configuration station registers moved beside their par
 # Read data arrives after the falling edge, so every register loaded
 # straight from a dout pin goes just outside the keep-out at that pin. Where
 # no rows lie there, it goes to the west side at the pin's end of the macro.
+# The keep-outs are gathered once (walking every instance for each point
+# took half an hour on T10).
 proc free_point {x y} {
   set block [ord::get_db_block]
-  set boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  if {![info exists ::free_point_boxes]} {
+    set ::free_point_boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} { lappend ::free_point_boxes [$inst getBBox] }
+    }
   }
+  set boxes $::free_point_boxes
   set core [$block getCoreArea]
   if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { return 0 }
   foreach box $boxes {
@@ -269,21 +274,22 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # 50 um from its pin goes to the first free row point inward from the pin,
 # so that the long wire is on the logic's side, where repair_design buffers
 # it.
-# Rows by their height on the die, each a list of its x spans
-set row_spans [dict create]
-set row_base Inf
+# Rows by their height on the die, each a list of its x spans. The flow
+# sources this file inside a procedure, so what row_point reads is global.
+set ::row_spans [dict create]
+set ::row_base Inf
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
-  set row_base [expr {min($row_base, [$box yMin])}]
-  set row_height [$box dy]
+  dict lappend ::row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  set ::row_base [expr {min($::row_base, [$box yMin])}]
+  set ::row_height [$box dy]
 }
 # Keep-outs: blockages and macros with their halos
 set keep_outs [lmap blockage [$block getBlockages] {$blockage getBBox}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend keep_outs [$inst getBBox] }
 }
-set keep_outs [lmap box $keep_outs {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+set ::keep_outs [lmap box $keep_outs {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
 proc row_point {x y} {
   set bottom [expr {$::row_base + (($y - $::row_base) / $::row_height) * $::row_height}]
   if {![dict exists $::row_spans $bottom]} { return {} }

@@ -139,7 +139,10 @@ Open:
 - T11 (the top from synthesis on R20-ECO5's views, with port buffers beside their pins,
   clock root repeaters and five repair rounds: full, design, full on placement estimates,
   two diode rounds) was started with `make final-trig_top` and has not finished; its results
-  are not in this commit.
+  are not in this commit. Its first start stopped after 45 minutes of global placement on a
+  scoping error in the new port buffer step; the step was mended and run again, and the
+  capture register step, which walked every instance for each point (half an hour), now
+  gathers the keep-outs once (1 s on a copy of T10's placement, 256 registers moved as before).
 - `make signoff` has not been run end to end; each of its parts ran on its own. `make
   eco-quad_fit` ran end to end at commit 152b3bc (R20); `make eco-trig_top` has not: T10's
   round 4 ran by hand with the loop's own commands (see `runs/records.rst`, T10 routing and
@@ -152,8 +155,8 @@ Open:
   branches repeat the same `repair_design` and slew buffering calls (7 lines), left so as
   not to put the partition's finished repair out of date; the top's new port buffer and
   clock root steps were run only on copies of T10's placed and tree databases, not in a
-  full flow run; the top's capture register placement walks every instance for each pin
-  (half an hour); an OpenROAD run reads its script as it goes, so a script edited under a
+  full flow run (the first T11 start stopped in the port buffer step, which read its
+  row table as a global while the flow sources the step inside a procedure); an OpenROAD run reads its script as it goes, so a script edited under a
   running round changes that round (seen in T10's round 3).
 
 ## Layout of the repository
