@@ -143,6 +143,9 @@ Open:
   scoping error in the new port buffer step; the step was mended and run again, and the
   capture register step, which walked every instance for each point (half an hour), now
   gathers the keep-outs once (1 s on a copy of T10's placement, 256 registers moved as before).
+  T11's tree read +0.107 ns at ss and hold +0.100 ns at ff after its repair, with six clock
+  root repeaters, and its global route had no overflow (-0.569 ns at ss, flow's reading);
+  detailed routing was running when this commit was made.
 - `make signoff` has not been run end to end; each of its parts ran on its own. `make
   eco-quad_fit` ran end to end at commit 152b3bc (R20); `make eco-trig_top` has not: T10's
   round 4 ran by hand with the loop's own commands (see `runs/records.rst`, T10 routing and
