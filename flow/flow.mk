@@ -8,6 +8,8 @@ BUILD_DIR    := $(PROJECT_ROOT)/build
 KIT_DIR      := $(BUILD_DIR)/kit
 COMMON_DIR   := $(PROJECT_ROOT)/flow/common
 STAMP        := $(COMMON_DIR)/stamp.sh
+# The settings of the repair stage that list its rounds (eco_rounds.sh)
+ECO_ROUND_LISTS := (ROUNDS|REPAIR_ROUNDS|SIZING_ROUNDS|DESIGN_ROUNDS|ESTIMATE_ROUNDS)
 
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_CORES := 8
@@ -140,7 +142,9 @@ $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/grt.hash FORCE
 
 $$($(1)_STAMPS)/eco.hash: $$($(1)_STAMPS)/route.hash FORCE
 	@$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
-	  $$(call backend_stamp,$$@,-u $$<,Repair after routing,$$($(1)_ECO_INPUTS),$(1)), \
+	  $$(call backend_stamp,$$@,-u $$<,Repair after routing,$$($(1)_ECO_INPUTS),$(1)) && \
+	  { grep -v -E '^export ECO_$$(ECO_ROUND_LISTS) ' $$@.settings > $$(@D)/eco_base.settings || true; } && \
+	  $(STAMP) $$(@D)/eco_base.hash -u $$< $$(@D)/eco_base.settings $$($(1)_ECO_INPUTS), \
 	  cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$<)
 
 $$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/eco.hash FORCE
@@ -174,34 +178,16 @@ $$($(1)_STAMPS)/route.done: $$($(1)_STAMPS)/route.hash | $$($(1)_STAMPS)/grt.don
 # those that ECO_DESIGN_ROUNDS lists, which mend slew and capacitance on
 # placement estimates and then repair timing by sizes (eco.tcl). The rounds
 # that ECO_ESTIMATE_ROUNDS lists repair with ECO_ESTIMATE = placement.
-# TOP_AFTER_TREE gives
-# the top the partition views that carry the clock insertion, as its tree
-# stage had.
-$(1)_ECO_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),1)
-$(1)_ECO_REPAIR_ROUNDS := $$(or $$(shell sed -n 's/^export ECO_REPAIR_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk),$$($(1)_ECO_ROUNDS))
-$(1)_ECO_SIZING_ROUNDS := $$(shell sed -n 's/^export ECO_SIZING_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
-$(1)_ECO_DESIGN_ROUNDS := $$(shell sed -n 's/^export ECO_DESIGN_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
-$(1)_ECO_ESTIMATE_ROUNDS := $$(shell sed -n 's/^export ECO_ESTIMATE_ROUNDS *= *//p' $(PROJECT_ROOT)/flow/$(1)/config.mk)
-
+# TOP_AFTER_TREE gives the top the partition views that carry the clock
+# insertion, as its tree stage had. flow/common/eco_rounds.sh runs the
+# rounds and keeps a round whose own inputs are unchanged: its keys start
+# from eco_base.hash, the stage's hash without the round lists
+# (ECO_ROUND_LISTS), so that a round added at the end reruns no earlier one.
 $$($(1)_STAMPS)/eco.done: $$($(1)_STAMPS)/eco.hash | $$($(1)_STAMPS)/route.done
 	$$(if $$(shell grep -s '^# Repair after routing' $(PROJECT_ROOT)/flow/$(1)/config.mk), \
-	  for round in $$$$(seq 1 $$($(1)_ECO_ROUNDS)); do \
-	    input=5_route_eco$$$$((round - 1)).odb; antennas=eco$$$$((round - 1))_antennas.log; \
-	    [ $$$$round -gt 1 ] || { input=5_3_routed.odb; antennas=drt_antennas.log; }; \
-	    repair=1; [ $$$$round -le $$($(1)_ECO_REPAIR_ROUNDS) ] || repair=0; \
-	    case " $$($(1)_ECO_SIZING_ROUNDS) " in (*" $$$$round "*) repair=size ;; esac; \
-	    case " $$($(1)_ECO_DESIGN_ROUNDS) " in (*" $$$$round "*) repair=design ;; esac; \
-	    estimate=; case " $$($(1)_ECO_ESTIMATE_ROUNDS) " in (*" $$$$round "*) estimate=ECO_ESTIMATE=placement ;; esac; \
-	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco_extract.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco$$$${round}_extract ECO_ODB=$$$$input ECO_STAGE=eco$$$$round > /dev/null && \
-	    grep -E '^RESULT' $(call level_dir,$(1))/logs/5_4_eco$$$${round}_extract.log && \
-	    $$(call orfs_make,$(1)) run TOP_AFTER_TREE=1 RUN_SCRIPT=$(COMMON_DIR)/eco.tcl \
-	      RUN_LOG_NAME_STEM=5_4_eco$$$$round ECO_ODB=$$$$input ECO_STAGE=eco$$$$round \
-	      ECO_ANTENNA_REPORT=$(call level_dir,$(1))/reports/$$$$antennas ECO_TIMING_REPAIR=$$$$repair \
-	      ECO_OUTPUT=5_route_eco$$$$round.odb $$$$estimate > /dev/null && \
-	    grep -E '^eco:' $(call level_dir,$(1))/logs/5_4_eco$$$$round.log || exit 1; \
-	  done && \
-	  cp $$($(1)_RESULTS)/5_route_eco$$($(1)_ECO_ROUNDS).odb $$($(1)_RESULTS)/5_route.odb, \
+	  cd $(PROJECT_ROOT) && $(COMMON_DIR)/eco_rounds.sh flow/$(1)/config.mk $(call level_dir,$(1)) $(COMMON_DIR) -- \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	    NUM_CORES=$(call level_cores,$(1)) $(call orfs_dirs,$(1)), \
 	  cp $$($(1)_RESULTS)/5_3_routed.odb $$($(1)_RESULTS)/5_route.odb)
 	touch $$@
 

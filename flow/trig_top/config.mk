@@ -233,25 +233,32 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Setup and hold repair on extracted parasitics, then detailed routing of
 # the changed nets (flow/common/eco.tcl), as in the partition, in five
-# rounds. The first repairs slew, capacitance, setup and hold. Its repairs
-# are planned with no wire (placement estimates stopped repair_timing with
-# GRT-0703 on the top at -0.58 ns, run T10), and its wire buffers then
-# drove 1 mm routed wires from a buf_1 (run T10-ECO4: 104 slew misses at
-# ss). Round 2 is a design round: slew and capacitance on placement
-# estimates, the nets still over buffered every 200 um (eco_slew.tcl; the
-# port nets too, which repair_design leaves), then setup by sizes and hold
-# (T10-ECO5: 8 slew misses left). Its clock repairs are timed on their
+# rounds. Rounds 1 and 2 are design rounds: slew and capacitance on
+# placement estimates, the nets still over buffered every 200 um
+# (eco_slew.tcl; the port nets too, which repair_design leaves), then setup
+# by sizes and hold (T10-ECO5: 8 slew misses left). A full first round with
+# no wire stopped with GRT-0703 after 190 moves (run T11; eco_level.tcl now
+# keeps the moves of a repair that stops so), and in T10-ECO4 its wire
+# buffers, planned with no wire, drove 1 mm routed wires from a buf_1 (104
+# slew misses at ss). The clock repairs of rounds 1 and 2 are timed on their
 # routed wires only in round 3, a full repair on placement estimates, which
 # ran without GRT-0703 on a nearly met top and took setup from -0.144 to
 # -0.069 ns where sizing alone had left it (runs T10-ECO7 and T10-ECO8).
 # Rounds 4 and 5 place only the diodes for the antenna misses of the round
-# before. A second full repair with no wire had made setup worse, from
+# before. Round 6 repairs setup by sizes only, and hold, on the extracted
+# parasitics of every net that it does not change: after round 5, the
+# flow's extraction read -0.119 ns at ss on 2 endpoints (run T11-ECO5,
+# u_cfg/zhist_cfg[6] to u_zhist/background_pipe[0], launched 1.4 ns after
+# the capture register by the gated configuration clock), where round 3's
+# placement estimates had read +0.051 ns. Round 7 places the diodes for
+# what round 6's routing left. A second full repair with no wire had made setup worse, from
 # -0.708 to -3.347 ns, with buf_1 wire buffers on the record SRAMs' read
 # data (run T09-ECO2R).
-export ECO_ROUNDS          = 5
+export ECO_ROUNDS          = 7
 export ECO_REPAIR_ROUNDS   = 3
-export ECO_DESIGN_ROUNDS   = 2
+export ECO_DESIGN_ROUNDS   = 1 2
 export ECO_ESTIMATE_ROUNDS = 3
+export ECO_SIZING_ROUNDS   = 6
 export ECO_SLEW_LENGTH   = 200
 export ECO_SETUP_MARGIN  = 0.05
 export ECO_HOLD_MARGIN   = 0.08
@@ -269,7 +276,7 @@ export ECO_PORT_SKEW_LIMIT     = 0.50
 export ECO_CLOCK_BUFFER        = sky130_fd_sc_hd__clkbuf_1
 export ECO_SKEW_SKIP_PORTS     = rst_n presetn scan_en test_mode scan_in*
 export ECO_CLOCK_SINK_DISTANCE = 200
-export ECO_LEVEL_TCL           = $(LEVEL_DIR)/eco_clock_top.tcl
+export ECO_LEVEL_TCL           = $(LEVEL_DIR)/eco_level.tcl
 export ECO_CLOCK_CLONE_BUFFER  = sky130_fd_sc_hd__clkbuf_4
 # Registers and clock gates whose clock switches slower than this at ss get
 # a clkbuf_16 leaf buffer or one of their own (eco_clock_top.tcl)

@@ -66,7 +66,7 @@ trig_top_ROUTE_INPUTS =
 trig_top_ECO_INPUTS   = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/kit_rc.tcl \
                         flow/common/eco_clock.tcl flow/common/eco_antenna.tcl flow/common/eco_slew.tcl \
                         flow/common/tie_padding.tcl flow/common/slack_report.tcl flow/trig_top/route.tcl \
-                        flow/trig_top/eco_clock_top.tcl \
+                        flow/trig_top/eco_level.tcl flow/trig_top/eco_clock_top.tcl \
                         constraints/trig_top/func.sdc $(TRIG_TOP_TREE_VIEWS)
 trig_top_FINAL_INPUTS = flow/trig_top/final_prepare.tcl flow/common/final_rc.tcl flow/common/kit_rc.tcl \
                         build/quad_fit/final/quad_fit.gds
