@@ -67,13 +67,16 @@ eco_antenna_diodes $::env(ECO_ANTENNA_REPORT) sky130_fd_sc_hd__diode_2
 # ECO_SLEW_LENGTH says, and then repairs setup by sizes only, and hold: on
 # the top the first round's repair_design, planned with no wire, left wire
 # buffers that drove 1 mm routed wires from a buf_1 (run T10-ECO4).
-if {$::env(ECO_TIMING_REPAIR) eq "design"} {
-  est::set_parasitics_src placement
+proc eco_repair_design {} {
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
   if {[info exists ::env(ECO_SLEW_LENGTH)] && $::env(ECO_SLEW_LENGTH) ne ""} {
     source $::env(COMMON_TCL_DIR)/eco_slew.tcl
-    puts "eco: [eco_slew_buffers $::env(ECO_SLEW_LENGTH) 10] nets buffered after repair_design"
+    puts "eco: [eco_slew_buffers $::env(ECO_SLEW_LENGTH) 10 1] nets buffered after repair_design"
   }
+}
+if {$::env(ECO_TIMING_REPAIR) eq "design"} {
+  est::set_parasitics_src placement
+  eco_repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
@@ -85,11 +88,7 @@ if {$::env(ECO_TIMING_REPAIR) eq "design"} {
   if {[info exists ::env(ECO_ESTIMATE)] && $::env(ECO_ESTIMATE) eq "placement"} {
     est::set_parasitics_src placement
   }
-  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
-  if {[info exists ::env(ECO_SLEW_LENGTH)] && $::env(ECO_SLEW_LENGTH) ne ""} {
-    source $::env(COMMON_TCL_DIR)/eco_slew.tcl
-    puts "eco: [eco_slew_buffers $::env(ECO_SLEW_LENGTH) 10] nets buffered after repair_design"
-  }
+  eco_repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -match_cell_footprint -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose

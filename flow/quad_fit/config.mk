@@ -148,10 +148,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Setup and hold repair on extracted parasitics, then detailed routing of
 # the changed nets (flow/common/eco.tcl), in rounds: a round's rerouted
 # nets are only estimated while it repairs, so the next one judges them on
-# their routed wires (run R18-ECO2). Four rounds left one capacitance pin
-# 0.1 fF over its limit and one antenna net (run R19-ECO4); a fifth round
-# mends what the fourth left.
-export ECO_ROUNDS       = 5
+# their routed wires (run R18-ECO2). Five rounds left one capacitance pin
+# 0.1 fF over its limit and one antenna net (run R20-ECO5). Two more rounds
+# on R20-ECO5's database (study rounds R20-ECO6 and R20-ECO7) mended both:
+# the slew buffering now reads the pins' slacks to six digits with a 1%
+# margin (eco_slew.tcl), and a gate whose net has a diode already is made
+# larger (eco_antenna.tcl); the seventh round places diodes only. Sign-off's
+# slack, electrical, antenna and clocks checks then passed on R20-ECO7.
+export ECO_ROUNDS        = 7
+export ECO_REPAIR_ROUNDS = 6
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 
