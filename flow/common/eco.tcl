@@ -6,6 +6,11 @@
 # ECO_OUTPUT, on the parasitics that eco_extract.tcl wrote for ECO_STAGE.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) 5_route.sdc
+# The platform's cells that no repair may use, as the flow's own stages set
+# them: without this a round's repair put a probe_p_8 (metal shapes on every
+# layer) on a wire of the top, and its route shorted to the cell's inside in
+# sign-off's LVS (run T11-ECO7, net9830 at wire9831).
+set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC_FILE)
