@@ -365,6 +365,44 @@ capture registers beside the ``dout1`` pins. The tightest bus is quadrant 3's ca
 partition to the pair unit. The candidate buses still need no station beyond their one, and
 most wire still lies on met1 and met2.
 
+4.8 Routed top (run T11-ECO7)
+-----------------------------
+
+The report ran on the finished top of run T11-ECO7 (``make bus-report``: ``6_final.odb``
+after routing and its seven repair rounds, the flow's extraction, propagated clocks, func
+at ss_100C_1v60, the partition's views of R20-ECO5). T11 has the floorplan of T10, with its
+port buffers placed beside their pins and clock root repeaters. Table 10 gives the results.
+
+=====================  =============  ===============================  ==========  ========  ===========
+Bus                    Length mean /  Layers                           Repeaters   Stations  Worst slack
+                       max (um)                                        mean / max            (ns)
+=====================  =============  ===============================  ==========  ========  ===========
+Candidate, quadrant 0  561 / 1,680    met1 35%, met2 32%, met3 27%,    1.1 / 5     1         3.843
+                                      met4 4%, met5 2%
+Candidate, quadrant 1  1,266 / 2,222  met1 55%, met2 30%, met3 12%,    3.5 / 7     1         1.893
+                                      met4 2%, met5 1%
+Candidate, quadrant 2  1,891 / 3,022  met1 26%, met2 64%, met3 6%,     5.4 / 11    1         1.879
+                                      met4 4%
+Candidate, quadrant 3  1,673 / 3,195  met1 49%, met2 43%, met3 6%,     4.8 / 10    1         1.364
+                                      met4 1%
+Records                4,689 / 6,996  met1 49%, met2 29%, met3 13%,    10.9 / 127  1         5.960
+                                      met4 8%
+Readout                2,892 / 5,180  met1 48%, met2 46%, met3 4%,     5.7 / 11    2         3.865
+                                      met4 2%
+Configuration, q. 0    21 / 45        met1 20%, met2 29%, met3 51%     0.0 / 1     1         8.507
+Configuration, q. 1    34 / 573       met1 61%, met2 15%, met3 24%     0.2 / 1     1         7.422
+Configuration, q. 2    38 / 397       met1 46%, met2 12%, met3 41%,    0.2 / 1     1         7.823
+                                      met4 2%
+Configuration, q. 3    30 / 455       met1 51%, met2 12%, met3 37%     0.1 / 1     1         7.580
+Scan                   2,043 / 5,099  met1 12%, met2 66%, met3 3%,     3.3 / 10    0         2.795
+                                      met4 19%
+=====================  =============  ===============================  ==========  ========  ===========
+
+Every bus meets at ss with more than 1.3 ns, within 0.25 ns of T10-ECO4 on each bus. The
+tightest is again quadrant 3's candidate (1.364 ns at ``u_pair_b/offset_t1[8]``). None of
+the 4 endpoints that miss setup in T11-ECO7's sign-off is on a bus: the worst is a path from
+the configuration unit into the z histogram.
+
 5 Not measured yet
 ==================
 

@@ -52,3 +52,10 @@ T10-ECO5,trig_top,T10-ECO4 database on R19-ECO4 views (study),design round (repa
 T10-ECO6,trig_top,T10-ECO5 database (study),design round with the slow-clock repair,-0.279 (sign-off slack check; 3 endpoints),n/a,-0.038 (ff; sign-off),n/a,0 (router); 10 antenna nets,L core 16.894 mm2,4 clkbuf_8 leaf buffers to clkbuf_16; 7 own leaf buffers,152b3bc (working copy),clocks check passes (transition and port skew); setup and hold miss on configuration registers whose clock changed; separate checkout; hand-run
 T10-ECO7,trig_top,T10-ECO6 database (study),design round without clock changes,-0.144 (sign-off slack check; 3 endpoints),n/a,+0.070 (sign-off),n/a,0 (router); 5 antenna nets,L core 16.894 mm2,26 cells sized; hold buffers on 242 endpoints (ff margin 0.08),152b3bc (working copy),clock transition 131 ps at tt; 4 slew misses (clknet_0_clk 0.798 ns); separate checkout; hand-run
 T10-ECO8,trig_top,T10-ECO7 database (study),full repair round on placement estimates,-0.069 (sign-off slack check; 2 endpoints),n/a,+0.087 (sign-off),n/a,0 (router); 0 antenna nets (round's check),L core 16.894 mm2,3 setup buffers; 10 sized; hold on 18 endpoints; no GRT-0703,152b3bc (working copy),4 slew misses at ss (clknet_0_clk 0.799 ns); separate checkout; hand-run
+T11,trig_top,RTL (freeze 56d8958) on R20-ECO5 views,synthesis to detailed routing (make final-trig_top),-0.569 (global route; flow's reading),-14.89,+0.014 (ff; global route),0 (global route),0 (router); 12 antenna nets,L core 16.894 mm2,695 port buffers moved beside their pins; 6 clock root repeaters; tree +0.107 ns ss and hold +0.100 ns ff after its repair,ed747b2,placed met (repair report 0.00); global route in 56 s; detailed route 27 min; first start stopped in the port buffer step (scoping)
+T11-ECO5,trig_top,T11 routed database,repair rounds 1 to 5 (design; design; full on placement estimates; diodes; diodes),-0.119 (flow's extraction; 2 endpoints),-0.16,+0.085 (ff; flow's extraction),n/a,0 (router); 0 antenna nets (round's check),L core 16.894 mm2,5 port-skew clock buffers; 18 own leaf buffers; 4 leaf buffers to clkbuf_16; 40 diodes; hold buffers,7cdc4e4,a first start with a full first round stopped with GRT-0703 after 190 moves; sign-off study on its copy: setup -0.118 ns; 2 slew pins; antenna passes
+T11-ECO7,trig_top,T11-ECO5 database,sizing round 6 and diode round 7 (rounds 1 to 5 kept by eco_rounds.sh) then finishing and GDS; sign-off without DRC,-0.071 (sign-off; 4 endpoints),-0.133 (sign-off),+0.084 (sign-off; every corner met),n/a,0 (router); antenna passes (sign-off); LVS 1 open and 1 short (net9830 at a probe_p_8),die 20.452 mm2 (core 20.059),7 cells sized 14 pin swaps; no diode needed,7cdc4e4,2 slew pins at ss; port skew 0.525 ns on 1 of 148; routing check stopped out of memory and ran again on its own; flat hold +0.011 ns at ff; bench on the netlists: 40 runs latency 19
+R20-ECO6,quad_fit,R20-ECO5 database (study),full repair round on placement estimates with the new slew reading and larger antenna gates,+0.056 (sign-off slack check),0.00,+0.069 (sign-off),n/a,1 antenna net (sign-off),1346000,rebuffer1604 to buf_6; u_config/_2354_ buffered with 5 buffers,5b22154 (working copy),no slew or capacitance miss at any corner; separate checkout; hand-run
+R20-ECO7a,quad_fit,R20-ECO6 database (study),diode round with a larger gate first,n/a,n/a,n/a,n/a,1 antenna net on 4 pins (round's check),1346000,u_config/_3725_ buf_4 to buf_6; its output net broke the rule at 4 pins,5b22154 (working copy),set aside; separate checkout; hand-run
+R20-ECO7,quad_fit,R20-ECO6 database (study),diode round with a diode first,+0.056 (sign-off slack check),0.00,+0.069 (sign-off),n/a,0 (sign-off antenna check),1346000,1 diode,5b22154 (working copy),sign-off slack electrical antenna and clocks pass on every item; GDS not rewritten; DRC LVS and the rest not run; separate checkout; hand-run
+R21,quad_fit,R18 routed database (5_3_routed),seven repair rounds with the flow of commit 69bae27 (make final-quad_fit views-quad_fit),n/a,n/a,n/a,n/a,n/a,1346000,started; not finished in this commit,see records,a first start was stopped: another make target pulled the same stage in beside it; restarted with the rounds' dont-use list

@@ -246,14 +246,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # -0.069 ns where sizing alone had left it (runs T10-ECO7 and T10-ECO8).
 # Rounds 4 and 5 place only the diodes for the antenna misses of the round
 # before. Round 6 repairs setup by sizes only, and hold, on the extracted
-# parasitics of every net that it does not change: after round 5, the
-# flow's extraction read -0.119 ns at ss on 2 endpoints (run T11-ECO5,
-# u_cfg/zhist_cfg[6] to u_zhist/background_pipe[0], launched 1.4 ns after
-# the capture register by the gated configuration clock), where round 3's
-# placement estimates had read +0.051 ns. Round 7 places the diodes for
-# what round 6's routing left. A second full repair with no wire had made setup worse, from
-# -0.708 to -3.347 ns, with buf_1 wire buffers on the record SRAMs' read
-# data (run T09-ECO2R).
+# parasitics of every net that it does not change: after rounds 4 and 5
+# the flow's extraction read -0.119 and -0.118 ns at ss on 2 endpoints
+# (run T11, u_cfg/zhist_cfg[6] to u_zhist/background_pipe[0], launched
+# 1.4 ns after the capture register by the gated configuration clock),
+# where round 3's placement estimates had read +0.051 ns; after round 6 it
+# read -0.071 ns (T11-ECO7). Round 7 places the diodes for what round 6's
+# routing left. A second full repair with no wire had made setup worse,
+# from -0.708 to -3.347 ns, with buf_1 wire buffers on the record SRAMs'
+# read data (run T09-ECO2R).
 export ECO_ROUNDS          = 7
 export ECO_REPAIR_ROUNDS   = 3
 export ECO_DESIGN_ROUNDS   = 1 2

@@ -10,7 +10,7 @@ every crossing in four SRAMs for readout on a Level-1 accept. Configuration is o
 
 *`quad_fit` after detailed routing and five repair rounds on met1 to met4 (run R20-ECO5): 1,656 x 830 um,
 segments enter on the west edge, candidate and configuration leave on the east. The routed
-top level (run T10-ECO4: the four partitions in the west column, the record SRAMs in two
+top level (run T11-ECO7: the four partitions in the west column, the record SRAMs in two
 facing pairs at the east edge, the L with its notch at the northeast) is in
 `runs/trig_top_routed.png`.*
 
@@ -20,9 +20,10 @@ The design is not signed off. Its status is given below.
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
-finished databases (partition: `runs/R20-ECO5_signoff.txt`; top: `runs/T10-ECO4_signoff.txt`).
-The top T10 was laid out and signed off on the partition's views of R18-ECO5. The next top
-run, T11, is rebuilt from synthesis on R20-ECO5's views with the flow of this commit; it was
+finished databases (partition: `runs/R20-ECO5_signoff.txt`; top: `runs/T11-ECO7_signoff.txt`).
+The top T11 was rebuilt from synthesis and signed off on the partition's views of R20-ECO5,
+its repair rounds and finishing with the flow of commit 7cdc4e4. Two later commits change
+the shared repair scripts (5b22154, 69bae27); the partition's rebuild with them, R21, was
 started and has not finished (see Open).
 
 | target | required | measured | run, commit |
@@ -30,24 +31,24 @@ started and has not finished (see Open).
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
 | partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.056 ns at ss, hold +0.070 ns at ff, in func and shift (met) | R20-ECO5, 152b3bc |
-| top level, placed | WNS no worse than -0.59 ns | +0.293 ns | T10, b7ad932 |
-| top level, after the tree | setup met at ss, hold met at ff | +0.095 ns at ss, hold -0.134 ns at ff on 1 endpoint (mended after routing) | T10, b7ad932 |
-| top level, global route | no overflow | no overflow, in 57 s | T10, b7ad932 |
-| top level, routed, sign-off | setup and hold met | setup -0.077 ns in func at ss (5 of 7,926 endpoints, TNS -0.185 ns, pair unit arithmetic), hold met at every corner (not met) | T10-ECO4, a12439a |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0, LVS and routing pass in sign-off, DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R20-ECO5, T10-ECO4 |
-| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.267 ns (TNS -1.64 ns; the partition's own path of R18-ECO5), boundary setup +0.721 ns into and +0.883 ns out of the partitions; hold -0.010 ns at ff into the partitions (TNS -0.03 ns) (not met) | T10-ECO4 with R18-ECO5 |
-| clock transition | 150 ps at tt (sign-off) | partition passes; top 336 ps on 22 of 3,243 clock pins, gated clocks of `u_cfg` (not met; the study rounds on T10 passed it, see Open) | R20-ECO5, T10-ECO4 |
-| antennas | no violation | partition 1 net (`net1659`), top 2 nets (not met) | R20-ECO5, T10-ECO4 |
-| slew and capacitance | Liberty limits | partition: no slew miss, 1 capacitance pin 0.1 fF over at ss (R20-ECO5); top: 104 slew and 1 capacitance misses at ss on wire buffers of its first repair round, none at the record SRAMs' `dout1` (not met) | R19-ECO4, T10-ECO4 |
-| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | partition passes (R20-ECO5; the project's clock report on R19-ECO4: 0.308 ns in the segment group against its own 0.30); top 0.610 ns in clk on 3 of 148 port registers (not met) | R20-ECO5, T10-ECO4 |
-| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T10-ECO4 and R18-ECO5) | bench `test=workload`, `make bench-netlist` on T10-ECO4 |
-| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T10-ECO4 and R18-ECO5) | bench `test=workload`, `make bench-netlist` on T10-ECO4 |
+| top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
+| top level, after the tree | setup met at ss, hold met at ff | +0.107 ns at ss, hold +0.100 ns at ff (flow's reading) | T11, ed747b2 |
+| top level, global route | no overflow | no overflow, in 56 s | T11, ed747b2 |
+| top level, routed, sign-off | setup and hold met | setup -0.071 ns in func at ss (4 of 7,913 endpoints, TNS -0.133 ns; a configuration register on a late gated clock into the z histogram), hold met at every corner (+0.084 ns) (not met) | T11-ECO7, 7cdc4e4 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off; top: router 0; LVS 1 open and 1 short (net9830 at a `probe_p_8` that a repair round used); routing passes in sign-off (a run of its own), DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R20-ECO5, T11-ECO7 |
+| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.071 ns (TNS -0.13 ns; the top's own path), boundary setup +1.023 ns into and +0.867 ns out of the partitions; hold +0.011 ns at ff (+0.030 ns into the partitions) (setup not met) | T11-ECO7 with R20-ECO5 |
+| clock transition | 150 ps at tt (sign-off) | passes at both levels (T10-ECO4: 336 ps on 22 pins) | R20-ECO5, T11-ECO7 |
+| antennas | no violation | partition 1 net (`net1659`); top passes | R20-ECO5, T11-ECO7 |
+| slew and capacitance | Liberty limits | partition: no slew miss, 1 capacitance pin 0.1 fF over at ss (R20-ECO5); top: 2 slew pins at ss (`u_pair_a/u_line/u_macro/addr0[3]` 0.801 ns, `u_quad3/clk` 0.763 ns, against the SDC's 0.75 ns), no capacitance miss (T10-ECO4: 104 and 1) (not met) | R20-ECO5, T11-ECO7 |
+| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | partition passes (the project's clock report on R20-ECO5: 0.308 ns in the segment group against its own 0.30); top 0.525 ns in clk on 1 of 148 port registers (`u_record/ro_data[109]`) (not met) | R20-ECO5, T11-ECO7 |
+| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T11-ECO7 and R20-ECO5) | bench `test=workload`, `make bench-netlist` on T11-ECO7 |
+| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T11-ECO7 and R20-ECO5) | bench `test=workload`, `make bench-netlist` on T11-ECO7 |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R18 |
-| top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10 |
-| channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | R20-ECO5, T10-ECO4 |
+| top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10, T11 |
+| channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10, T11 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | R20-ECO5, T11-ECO7 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
 
@@ -82,21 +83,37 @@ Closed:
   sign-off judges it (the mean of the slow and fast corners' arrivals before, which read the
   top's port registers as spread over 1.2 to 3.6 ns; at the slow corner the study rounds
   read 0.445 ns, as sign-off did).
-- Top routed, repaired and finished through `make final-trig_top` (T10-ECO4): no
-  global-route overflow, 0 router violations, one repair round, two diode rounds and one
-  sizing round, GDS with the partition's and the SRAMs' layouts merged. Sign-off without
-  DRC (`runs/T10-ECO4_signoff.txt`): size, bench, coverage, mutants, structure, crossings,
-  equivalence, RTL match, gate simulation, placement, grid, power, IR drop, routing, LVS,
-  corners, parasitics, SDC, constraints, exceptions, goals and macros pass; hold is met at
-  every corner, and no record SRAM output is over its capacitance limit.
-- Flat timing of both levels in func and shift at ss and ff (T10-ECO4 with R18-ECO5), and
-  the clock report of the finished partition (R19-ECO4).
-- The project's checks on the final netlists of T10-ECO4 with R18-ECO5: the scan shift
+- Top rebuilt from synthesis on R20-ECO5's views and finished through `make
+  final-trig_top` (T11-ECO7): no global-route overflow, 0 router violations, seven repair
+  rounds on the routed database (two design rounds, a full round on placement estimates,
+  two diode rounds, a sizing round on extracted parasitics, a diode round), GDS with the
+  partition's and the SRAMs' layouts merged. Sign-off without DRC
+  (`runs/T11-ECO7_signoff.txt`): size, bench, coverage, mutants, structure, crossings,
+  equivalence, RTL match, gate simulation, placement, macros, grid, antenna, power, IR
+  drop, corners, parasitics, SDC, constraints, exceptions and goals pass; hold is met at
+  every corner, clock transition passes, no capacitance miss. The top's figures are in
+  `runs/signoff.csv` for the first time. The routing check (its first tiles
+  stopped when the machine ran out of memory) and DRC passed in runs of their own (DRC in
+  95 minutes, with the partition and the SRAMs as black boxes and density not checked).
+- The repair rounds run through `flow/common/eco_rounds.sh`, which keeps a round whose own
+  inputs and mode are unchanged: T11's sizing and diode rounds (6 and 7) ran without
+  rerunning rounds 1 to 5. A `repair_timing` on the top that stops with GRT-0703 keeps its
+  moves (`flow/trig_top/eco_level.tcl`).
+- Flat timing of both levels in func and shift at ss and ff (T11-ECO7 with R20-ECO5): hold
+  met at every corner (+0.011 ns at ff), boundary setup +1.023 ns into and +0.867 ns out of
+  the partitions; the only setup miss is the top's own (-0.071 ns).
+- The project's checks on the final netlists of T11-ECO7 with R20-ECO5: the scan shift
   through all 20 top chains (25,607 flops), the four-state reset simulation (1,633
   samples, no unknown on `veto`, `ro_valid`, `apb_pready`, `apb_pslverr`) and the bench
-  (40 runs from all ones and three random starts: latency 19 clocks, fit_rate 1.0) pass.
-- Bus plan measured on the routed top of T10-ECO4 (`doc/bus_plan.rst`, section 4.7): every
-  bus meets at ss with 1.4 ns or more, the readout with 4.08 ns (T09: -0.652 ns).
+  (40 runs from all ones and three random starts: latency 19 clocks, fit_rate 1.0) pass;
+  the scan shift through the partition's 4 chains on R20-ECO5 passes.
+- Bus plan measured on the routed top of T11-ECO7 (`doc/bus_plan.rst`, section 4.8): every
+  bus meets at ss with 1.3 ns or more.
+- Study rounds on R20-ECO5's database (R20-ECO6 and R20-ECO7, hand-run with the loop's
+  commands in a separate checkout; `runs/records.rst`) mended the partition's last
+  capacitance pin and antenna net: sign-off's slack, electrical, antenna and clocks checks
+  passed every item on R20-ECO7 (DRC, LVS and the rest were not run there). The
+  partition's flow now has their changes and seven rounds.
 
 Open:
 
@@ -105,62 +122,45 @@ Open:
   12). The locked planned sizes (`cells = 34000` for the partition, `32000` for the top)
   are twice the requirements' estimates, and the partition exceeds 1.5 times its planned
   size (`signoff/pending`).
-- Partition (R20-ECO5): one capacitance miss at ss (`u_config/_2403_/Y`, 270.2 fF against
-  270.1 fF) and one antenna net (`net1659` on met3, ratio 4,932 against 3,648), both as in
-  R19-ECO4: the fifth repair round's `repair_design` found the capacitance miss with its 10%
-  margin and changed no cell, the slew buffering reads misses without a margin and did not
-  see it, and one more diode on `net1659` was not enough. The project's clock report
-  (R19-ECO4) reads 0.308 ns of skew within the segment port group against its own 0.30 ns
-  (sign-off's clocks check passes), so `make clock-report-quad_fit` fails.
-- Top (T10-ECO4, the last top signed off, on R18-ECO5's views): setup -0.077 ns at ss on 5
-  endpoints in `u_pair_a`'s fit arithmetic (`t1_t4[3]` to `a_low_t5[29]`); 104 slew and 1
-  capacitance misses at ss, on wire buffers that the first repair round planned with no wire
-  (`u_record/wire4525`, `wire9622` at 152 fF), 9 slew at tt and 4 at ff (`scan_out[1]`); 2
-  antenna nets on met1; clock transition up to 336 ps at tt on 22 clock pins of gated clocks
-  in `u_cfg`; port register skew 0.610 ns in clk against 0.5 ns on 3 of 148 port registers,
-  and the project's clock report reads 0.535 ns in the segment group, 0.777 ns in readout,
-  0.593 ns in APB and 0.28 to 0.88 ns in the partitions' boundary groups against its own
-  0.30 ns. DRC of T10's GDS passed in a run of its own (114 minutes), with the partition and
-  SRAMs as black boxes and density not checked. Flat timing adds a 10 ps hold miss at ff
-  into the partitions (TNS -0.03 ns), and its worst setup (-0.267 ns) is R18-ECO5's own path
-  inside the partition, which R19-ECO4 and R20-ECO5 meet. The top has no `runs/signoff.csv`
-  row, and its `levels` check read R18-ECO5's run.
-- Study rounds on T10-ECO4's routed database with R19-ECO4's views (T10-ECO5 to T10-ECO8,
-  hand-run with the repair loop's commands in a separate checkout, judged by sign-off's
-  slack, clocks and electrical checks only; `runs/records.rst`): a design round took the slew
-  misses at ss from 104 to 8 (the port nets buffered by wire length) and the port register
-  skew to 0.445 ns (passes); leaf buffers for far and slow clock sinks passed the clock
-  transition check, but moved setup to -0.279 ns and hold to -0.038 ns at ff on the
-  configuration registers whose clocks they changed; a later full repair on placement
-  estimates left setup -0.069 ns on 2 endpoints (`u_cfg/zhist_cfg[6]` to
-  `u_zhist/background_pipe[0]`) with hold met, and 4 slew misses on `clknet_0_clk`
-  (0.799 ns), which the tree stage's new root repeaters are for. These are studies, not the
-  top's result.
-- T11 (the top from synthesis on R20-ECO5's views, with port buffers beside their pins,
-  clock root repeaters and five repair rounds: full, design, full on placement estimates,
-  two diode rounds) was started with `make final-trig_top` and has not finished; its results
-  are not in this commit. Its first start stopped after 45 minutes of global placement on a
-  scoping error in the new port buffer step; the step was mended and run again, and the
-  capture register step, which walked every instance for each point (half an hour), now
-  gathers the keep-outs once (1 s on a copy of T10's placement, 256 registers moved as before).
-  T11's tree read +0.107 ns at ss and hold +0.100 ns at ff after its repair, with six clock
-  root repeaters, and its global route had no overflow (-0.569 ns at ss, flow's reading);
-  detailed routing was running when this commit was made.
-- `make signoff` has not been run end to end; each of its parts ran on its own. `make
-  eco-quad_fit` ran end to end at commit 152b3bc (R20); `make eco-trig_top` has not: T10's
-  round 4 ran by hand with the loop's own commands (see `runs/records.rst`, T10 routing and
-  repair rounds).
+- Partition (R20-ECO5, its last signed-off run): one capacitance miss at ss
+  (`u_config/_2403_/Y`, 270.2 fF against 270.1 fF) and one antenna net (`net1659` on met3,
+  ratio 4,932 against 3,648). The study rounds mended both; the rebuild with the new flow
+  (R21, `make final-quad_fit views-quad_fit`) was started and has not finished, so it has
+  no result here. A round that finishes keeps its key, and the next `make` resumes after
+  it. The project's clock report on R20-ECO5 reads 0.308 ns of skew within the segment
+  port group against its own 0.30 ns (sign-off's clocks check passes), so `make
+  clock-report-quad_fit` fails.
+- Top (T11-ECO7): setup -0.071 ns at ss on 4 endpoints, worst `u_cfg/zhist_cfg[6]` to
+  `u_zhist/background_pipe[0]`: the gated configuration clock runs through four delay
+  buffers of the tree, two own leaf buffers of the repair rounds and the clock gate, and
+  reaches the launching register 1.4 ns after the register tree reaches the capturing one;
+  2 slew pins at ss (`u_pair_a/u_line/u_macro/addr0[3]` 0.801 ns, the partition clock pin
+  `u_quad3/clk` 0.763 ns, against 0.75 ns); port register skew 0.525 ns on 1 of 148 port
+  registers (`u_record/ro_data[109]`, which the rounds' own trace, at 147 registers, did
+  not count); LVS: 1 open and 1 short on net9830, whose route ends on the inside of
+  `wire9831`, a `probe_p_8` that a repair round used because the rounds did not apply the
+  platform's dont-use list (mended in the flow at commit 69bae27, after T11); levels (the
+  partition's run has items open). The project's clock report reads 0.532 ns in the
+  segment group, 0.476 ns in readout, 0.542 ns in APB and 0.36 to 0.91 ns in the
+  partitions' boundary groups against its own 0.30 ns. The sign-off run's verdict was
+  SIGNOFF FAIL, since the LVS row was added after it started and the routing check's tiles
+  ran out of memory beside the partition's rebuild; see `runs/records.rst`.
+- `make signoff` has not been run end to end; each of its parts ran on its own. The top
+  has not been rebuilt with the shared repair scripts of commits 5b22154 and 69bae27 (its
+  rounds would change), and it must be rebuilt from synthesis once R21's views exist.
 - Weaknesses found: the setup repair's gate cloning can leave weak drivers on long wires
-  (R18-ECO4); the slew buffering reads the misses without a margin, so a pin 0.1 fF over in
-  sign-off's extraction can pass the round's; one diode a round did not mend `net1659`; on
-  the top, a clock change in a repair round is timed on its routed wire only in the next
-  round, so the top's clock repairs stop after round 2; `eco.tcl`'s design and full repair
-  branches repeat the same `repair_design` and slew buffering calls (7 lines), left so as
-  not to put the partition's finished repair out of date; the top's new port buffer and
-  clock root steps were run only on copies of T10's placed and tree databases, not in a
-  full flow run (the first T11 start stopped in the port buffer step, which read its
-  row table as a global while the flow sources the step inside a procedure); an OpenROAD run reads its script as it goes, so a script edited under a
-  running round changes that round (seen in T10's round 3).
+  (R18-ECO4); on the top, a clock change in a repair round is timed on its routed wire only
+  in the next round, so the top's clock repairs stop after round 2; the partition's
+  abstract has no antenna gate areas on its input pins, so sign-off's antenna check at the
+  top does not judge the nets into the partitions (its note says so), and the flow does not
+  repair them; the repair rounds' port register trace can miss a port register that
+  sign-off counts (147 against 148 on the top); any make target of the top pulls in the
+  partition's stages through its views, so a top target started beside a partition rebuild
+  runs the same stage twice (seen once, the first R21 start); the machine ran out of memory
+  with the partition's rebuild, the top's sign-off and its DRC side by side; an OpenROAD run
+  reads its script as it goes, so a script edited under a running round changes that round
+  (seen in T10's round 3); `report_check_types -violators` left out a capacitance pin 0.1 fF
+  over its limit (R20-ECO5), so the slew buffering now reads the full listing.
 
 ## Layout of the repository
 
@@ -194,10 +194,13 @@ library. The kits are sky130hd and the sky130 OpenRAM macros from `$PDK_ROOT`.
 | `make views-quad_fit` | the partition's abstract, Liberty of each corner (one session each), SPEF and netlist from the routed database; `quad_fit_VIEW_STAGE=place` writes them from the placed one |
 | `make scan-sim-quad_fit`, `make scan-sim-trig_top`, `make four-state`, `make bench-netlist` | scan shift, four-state reset and bench runs on the final netlists, each with a `-selftest` target that must fail |
 | `make clock-report-quad_fit`, `make flat-timing`, `make fpcheck-quad_fit`, `make fpcheck-trig_top` | skew and insertion delay at port registers, flat timing of both levels, floorplan check |
-| `make eco-quad_fit`, `make eco-trig_top` | repair rounds on the routed database (`ECO_ROUNDS`), each on a fresh extraction, with clock repairs and antenna diodes, then routing of the changed nets |
+| `make eco-quad_fit`, `make eco-trig_top` | repair rounds on the routed database (`ECO_ROUNDS`), each on a fresh extraction, with clock repairs and antenna diodes, then routing of the changed nets; a round whose own inputs and mode are unchanged is kept (`flow/common/eco_rounds.sh`) |
 | `make final-trig_top`, `make image-routed-quad_fit`, `make image-routed-trig_top` | the top's finished database and merged GDS; pictures of the routed levels for `runs/` |
 | `make bus-report`, `make bus-report-selftest` | lengths, layers, stations and slack of the top's long buses (`doc/bus_plan.rst`) |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each |
+
+Every target of the top depends on the partition's views, so it brings the partition's
+stages up to date first.
 
 The test command is `make ci`. It runs the model self-test, sign-off's lock, design, bench,
 mutants and coverage checks, the flow of `quad_fit` through placement with its constraint and
