@@ -44,7 +44,72 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_${corner} -cell_name $level $out_dir/${level}_${corner}.lib
 puts "wrote $out_dir/${level}_${corner}.lib"
 
+# Gate areas of the kit's cell pins, from the platform's LEF: a dictionary
+# of master name and pin name.
+proc views_gate_areas {lef} {
+  set areas [dict create]
+  set macro ""
+  set pin ""
+  set file [open $lef]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$macro ne "" && $pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+      dict set areas [list $macro $pin] $area
+    }
+  }
+  close $file
+  return $areas
+}
+
+# The abstract that write_abstract_lef gives has no antenna figures, so the
+# top's antenna check and repair could not judge a net into a partition
+# input (sign-off's note on T11-ECO7: "not checked, for want of
+# ANTENNAGATEAREA in the LEF: the inputs of quad_fit"). Each input pin gets
+# the gate area of the cells that it drives inside the level. An input pin
+# that the abstract does not hold stops the view.
+proc views_antenna_gate_areas {lef_file cell_lef} {
+  set areas [views_gate_areas $cell_lef]
+  set gate [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set sum 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set key [list [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+      if {[dict exists $areas $key]} { set sum [expr {$sum + [dict get $areas $key]}] }
+    }
+    if {$sum > 0} { dict set gate [$bterm getName] $sum }
+  }
+  set file [open $lef_file]
+  set text [read $file]
+  close $file
+  set out {}
+  set pin ""
+  set added 0
+  foreach line [split $text \n] {
+    lappend out $line
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+    if {$pin ne "" && [regexp {^\s*DIRECTION\s+INPUT\s*;} $line] && [dict exists $gate $pin]} {
+      lappend out [format "    ANTENNAGATEAREA %.4f ;" [dict get $gate $pin]]
+      dict unset gate $pin
+      incr added
+    }
+  }
+  if {[dict size $gate]} {
+    utl::error FLW 790 "[dict size $gate] input pins not found in $lef_file, as [lindex [dict keys $gate] 0]"
+  }
+  set file [open $lef_file w]
+  puts -nonewline $file [join $out \n]
+  close $file
+  puts "wrote antenna gate areas on $added input pins of $lef_file"
+}
+
 if {[info exists ::env(LEF_FILE)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_FILE)
+  views_antenna_gate_areas $::env(LEF_FILE) $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
   puts "wrote $::env(LEF_FILE)"
 }

@@ -150,10 +150,12 @@ Open:
   rounds would change), and it must be rebuilt from synthesis once R21's views exist.
 - Weaknesses found: the setup repair's gate cloning can leave weak drivers on long wires
   (R18-ECO4); on the top, a clock change in a repair round is timed on its routed wire only
-  in the next round, so the top's clock repairs stop after round 2; the partition's
+  in the next round, so the top's clock repairs stop after round 2; R20-ECO5's
   abstract has no antenna gate areas on its input pins, so sign-off's antenna check at the
-  top does not judge the nets into the partitions (its note says so), and the flow does not
-  repair them; the repair rounds' port register trace can miss a port register that
+  top did not judge the nets into the partitions in T11-ECO7 (its note says so), and the
+  top's rounds did not repair them (the views step now writes the gate area that each input
+  drives into the abstract, tried on R20-ECO5's database: 297 of 313 inputs, the other 16
+  unread; no top has been laid out on such an abstract yet); the repair rounds' port register trace can miss a port register that
   sign-off counts (147 against 148 on the top); any make target of the top pulls in the
   partition's stages through its views, so a top target started beside a partition rebuild
   runs the same stage twice (seen once, the first R21 start); the machine ran out of memory
