@@ -229,7 +229,7 @@ $(1)_VIEWS      := $(call level_dir,$(1))/views
 $(1)_VIEW_ODB    = $$($(1)_RESULTS)/$$(if $$(filter place,$$($(1)_VIEW_STAGE)),3_place.odb,6_final.odb)
 
 $$($(1)_STAMPS)/views.hash: $$($(1)_STAMPS)/$$($(1)_VIEW_STAGE).hash FORCE
-	@cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$< -t "$$($(1)_VIEW_STAGE) $(FLOW_CORES)" $(COMMON_DIR)/views.tcl $(COMMON_DIR)/kit_rc.tcl $$($(1)_VIEW_SDC)
+	@cd $(PROJECT_ROOT) && $(STAMP) $$@ -u $$< -t "$$($(1)_VIEW_STAGE) $(FLOW_CORES)" $(COMMON_DIR)/views.tcl $(COMMON_DIR)/eco_antenna.tcl $(COMMON_DIR)/kit_rc.tcl $$($(1)_VIEW_SDC)
 
 $$($(1)_STAMPS)/views.done: $$($(1)_STAMPS)/views.hash | $$($(1)_STAMPS)/$$($(1)_VIEW_STAGE).done
 	rm -rf $$($(1)_VIEWS)

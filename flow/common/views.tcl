@@ -44,24 +44,8 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_${corner} -cell_name $level $out_dir/${level}_${corner}.lib
 puts "wrote $out_dir/${level}_${corner}.lib"
 
-# Gate areas of the kit's cell pins, from the platform's LEF: a dictionary
-# of master name and pin name.
-proc views_gate_areas {lef} {
-  set areas [dict create]
-  set macro ""
-  set pin ""
-  set file [open $lef]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
-      set pin ""
-    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-    } elseif {$macro ne "" && $pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
-      dict set areas [list $macro $pin] $area
-    }
-  }
-  close $file
-  return $areas
-}
+# Gate areas of the kit's cell pins (eco_antenna_gate_areas)
+source [file dirname [info script]]/eco_antenna.tcl
 
 # The abstract that write_abstract_lef gives has no antenna figures, so the
 # top's antenna check and repair could not judge a net into a partition
@@ -70,7 +54,7 @@ proc views_gate_areas {lef} {
 # the gate area of the cells that it drives inside the level. An input pin
 # that the abstract does not hold stops the view.
 proc views_antenna_gate_areas {lef_file cell_lef} {
-  set areas [views_gate_areas $cell_lef]
+  set areas [eco_antenna_gate_areas $cell_lef]
   set gate [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" && [$bterm getSigType] ne "CLOCK"} continue
