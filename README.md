@@ -144,7 +144,9 @@ Open:
   segment group, 0.476 ns in readout, 0.542 ns in APB and 0.36 to 0.91 ns in the
   partitions' boundary groups against its own 0.30 ns. The sign-off run's verdict was
   SIGNOFF FAIL, since the LVS row was added after it started and the routing check's tiles
-  ran out of memory beside the partition's rebuild; see `runs/records.rst`.
+  ran out of memory beside the partition's rebuild; routing then passed and LVS read OPEN
+  in runs of their own, so with the present rows the top's open checks are slack, clocks,
+  electrical, LVS and levels (see `runs/records.rst`).
 - `make signoff` has not been run end to end; each of its parts ran on its own. The top
   has not been rebuilt with the shared repair scripts of commits 5b22154 and 69bae27 (its
   rounds would change), and it must be rebuilt from synthesis once R21's views exist.
