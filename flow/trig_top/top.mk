@@ -70,10 +70,44 @@ trig_top_ECO_INPUTS   = flow/common/eco.tcl flow/common/eco_extract.tcl flow/com
                         flow/trig_top/eco_level.tcl flow/trig_top/eco_clock_top.tcl flow/trig_top/clock_gates.tcl \
                         constraints/trig_top/func.sdc $(TRIG_TOP_TREE_VIEWS)
 trig_top_FINAL_INPUTS = flow/trig_top/final_prepare.tcl flow/common/final_rc.tcl flow/common/kit_rc.tcl \
-                        build/quad_fit/final/quad_fit.gds
+                        build/quad_fit/final/quad_fit.gds $(BUILD_DIR)/trig_top/stamps/close.hash
 
 $(eval $(call orfs_level,trig_top))
 $(eval $(call orfs_backend,trig_top))
+
+# ---------------------------------------------------------------------------
+# Closing repair
+# ---------------------------------------------------------------------------
+# Passes of flow/common/eco.tcl after the repair rounds, with
+# flow/trig_top/eco_close.tcl as the level's steps (close_rounds.sh): the
+# rounds' clock repairs and diodes, and a buffer for an antenna miss that
+# diodes have not mended. One pass per entry of TRIG_TOP_CLOSE_MODES, each
+# a repair mode of the rounds. Run T12 ended its seven rounds at -0.022 ns
+# at ss in the flow's extraction, with one antenna net that eight diodes
+# had not mended (eco_close.tcl says why): a sizing pass for setup and hold
+# that also isolates that net, then a diode pass for what its routing
+# leaves. A stage of its own, so that the rounds are kept while it changes.
+TRIG_TOP_CLOSE_MODES   = size 0
+TRIG_TOP_CLOSE_SETTINGS = ECO_CLOSE_ISOLATE_REACH=50 ECO_CLOSE_ISOLATE_BUFFER=sky130_fd_sc_hd__buf_4
+TRIG_TOP_CLOSE_INPUTS  = flow/trig_top/close_rounds.sh flow/trig_top/eco_close.tcl
+
+$(trig_top_STAMPS)/close.hash: $(trig_top_STAMPS)/eco.hash FORCE
+	@cd $(PROJECT_ROOT) && $(STAMP) $@ -u $< -t "$(TRIG_TOP_CLOSE_MODES) $(TRIG_TOP_CLOSE_SETTINGS)" \
+	  $(TRIG_TOP_CLOSE_INPUTS)
+
+$(trig_top_STAMPS)/close.done: $(trig_top_STAMPS)/close.hash | $(trig_top_STAMPS)/eco.done
+	cd $(PROJECT_ROOT) && flow/trig_top/close_rounds.sh flow/trig_top/config.mk $(call level_dir,trig_top) \
+	  $(COMMON_DIR) $(PROJECT_ROOT)/flow/trig_top/eco_close.tcl $(TRIG_TOP_CLOSE_MODES) -- \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/trig_top/config.mk \
+	  NUM_CORES=$(call level_cores,trig_top) $(call orfs_dirs,trig_top) $(TRIG_TOP_CLOSE_SETTINGS)
+	touch $@
+
+# Finishing reads the closing repair's 5_route.odb
+$(trig_top_STAMPS)/final.hash: $(trig_top_STAMPS)/close.hash
+$(trig_top_STAMPS)/final.done: | $(trig_top_STAMPS)/close.done
+
+.PHONY: close-trig_top
+close-trig_top: $(trig_top_STAMPS)/close.done
 $(eval $(call image_level,trig_top))
 
 $(BUILD_DIR)/trig_top/stamps/cts.hash: | tree-views-trig_top
