@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 # Sourced by eco.tcl in each pass of the closing repair (close_rounds.sh),
 # in place of eco_level.tcl, which it sources first: the same clock repairs
-# and repair_timing guard as in the rounds. Then the antenna misses that a
-# diode cannot mend are taken off the report that eco.tcl gives to
+# and repair_timing guard as in the rounds. Then the drivers of slew and
+# capacitance misses are sized up, and the antenna misses that a diode
+# cannot mend are taken off the report that eco.tcl gives to
 # eco_antenna_diodes, and mended by a buffer instead.
 #
 # A diode mends a gate's antenna ratio only on the metal piece that joins
@@ -93,11 +94,14 @@ proc eco_close_isolate {report reach_um buffer_name diode_name} {
       continue
     }
     # Names that the database holds already are skipped
-    while {[$block findInst eco_isolate_$count] ne "NULL" || [$block findNet eco_isolate_$count] ne "NULL"} {
+    # The net is not named as the buffer: the SPEF's name map then gives
+    # both one name, and its reader takes the net's nodes for the cell's
+    # pins (STA-1652, eco_isolate_0:6 in a trial of this pass on T12)
+    while {[$block findInst eco_isolate_$count] ne "NULL" || [$block findNet eco_isolate_${count}_far] ne "NULL"} {
       incr count
     }
     set buffer [odb::dbInst_create $block $master eco_isolate_$count]
-    set far_net [odb::dbNet_create $block eco_isolate_$count]
+    set far_net [odb::dbNet_create $block eco_isolate_${count}_far]
     if {$buffer eq "NULL" || $far_net eq "NULL"} {
       utl::error FLW 792 "buffer eco_isolate_$count could not be created"
     }
@@ -122,6 +126,59 @@ proc eco_close_isolate {report reach_um buffer_name diode_name} {
   puts "eco: [llength $isolated] antenna nets isolated by a buffer"
   return $isolated
 }
+
+# Slew and capacitance misses on the extracted parasitics, mended by the
+# next size of the driving cell. The sizing repair of the rounds does not
+# judge slew: after T12's seven rounds u_pair_b/_27516_, a nor2_1, drove
+# 26 fF at 0.766 ns against the SDC's 0.75 ns (sign-off of T12; the load
+# o21ai_4 had been sized up by a round). A driver that is a port, a macro
+# or the largest of its family is reported and left as it is. A second pass
+# mends what the first pass's repair brings.
+proc eco_close_next_size {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} { return "" }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[string first $stem $name] != 0} continue
+      set other [string range $name [string length $stem] end]
+      if {![string is integer -strict $other] || $other <= $size} continue
+      if {[lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} continue
+      if {$best eq "" || $other < $best_size} {
+        set best $candidate
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
+proc eco_close_slew_sizes {} {
+  set sized 0
+  dict for {name net} [eco_slew_misses 0] {
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      puts "eco: slew or capacitance miss on $name: driven by a port or macro, left as it is"
+      continue
+    }
+    set inst [$driver getInst]
+    set larger [eco_close_next_size $inst]
+    if {$larger eq ""} {
+      puts "eco: slew or capacitance miss on $name: [[$inst getMaster] getName] has no larger size, left as it is"
+      continue
+    }
+    puts "eco: slew or capacitance miss on $name: [$inst getName] [[$inst getMaster] getName] -> [$larger getName]"
+    $inst swapMaster $larger
+    incr sized
+  }
+  puts "eco: $sized drivers of slew or capacitance misses sized up"
+}
+
+source $::env(COMMON_TCL_DIR)/eco_slew.tcl
+eco_close_slew_sizes
 
 set isolated [eco_close_isolate $::env(ECO_ANTENNA_REPORT) $::env(ECO_CLOSE_ISOLATE_REACH) \
                 $::env(ECO_CLOSE_ISOLATE_BUFFER) sky130_fd_sc_hd__diode_2]

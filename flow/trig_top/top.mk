@@ -80,13 +80,15 @@ $(eval $(call orfs_backend,trig_top))
 # ---------------------------------------------------------------------------
 # Passes of flow/common/eco.tcl after the repair rounds, with
 # flow/trig_top/eco_close.tcl as the level's steps (close_rounds.sh): the
-# rounds' clock repairs and diodes, and a buffer for an antenna miss that
-# diodes have not mended. One pass per entry of TRIG_TOP_CLOSE_MODES, each
+# rounds' clock repairs and diodes, the next size for the driver of a slew
+# or capacitance miss, and a buffer for an antenna miss that diodes have
+# not mended. One pass per entry of TRIG_TOP_CLOSE_MODES, each
 # a repair mode of the rounds. Run T12 ended its seven rounds at -0.022 ns
 # at ss in the flow's extraction, with one antenna net that eight diodes
-# had not mended (eco_close.tcl says why): a sizing pass for setup and hold
-# that also isolates that net, then a diode pass for what its routing
-# leaves. A stage of its own, so that the rounds are kept while it changes.
+# had not mended (eco_close.tcl says why) and a slew miss on one net at ss
+# in its sign-off: a sizing pass for setup and hold that also mends those,
+# then a pass without timing repair for what its own repair and routing
+# leave. A stage of its own, so that the rounds are kept while it changes.
 TRIG_TOP_CLOSE_MODES   = size 0
 TRIG_TOP_CLOSE_SETTINGS = ECO_CLOSE_ISOLATE_REACH=50 ECO_CLOSE_ISOLATE_BUFFER=sky130_fd_sc_hd__buf_4
 TRIG_TOP_CLOSE_INPUTS  = flow/trig_top/close_rounds.sh flow/trig_top/eco_close.tcl
