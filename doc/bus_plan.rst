@@ -403,6 +403,47 @@ tightest is again quadrant 3's candidate (1.364 ns at ``u_pair_b/offset_t1[8]``)
 the 4 endpoints that miss setup in T11-ECO7's sign-off is on a bus: the worst is a path from
 the configuration unit into the z histogram.
 
+4.9 Routed top (run T12-ECO9)
+-----------------------------
+
+The report ran on the finished top of run T12-ECO9 (``make bus-report``: ``6_final.odb``
+after routing, the seven repair rounds and the two closing passes, the flow's extraction,
+propagated clocks, func at ss_100C_1v60, the partition's views of R21). T12 has T11's
+floorplan; its tree moves three clock gates onto the register tree and gives the far
+partition clock pins repeaters. Table 11 gives the results.
+
+=====================  =============  ===============================  ==========  ========  ===========
+Bus                    Length mean /  Layers                           Repeaters   Stations  Worst slack
+                       max (um)                                        mean / max            (ns)
+=====================  =============  ===============================  ==========  ========  ===========
+Candidate, quadrant 0  562 / 1,653    met1 33%, met2 33%, met3 29%,    1.1 / 5     1         3.763
+                                      met4 3%, met5 1%
+Candidate, quadrant 1  1,265 / 2,216  met1 54%, met2 30%, met3 12%,    3.5 / 7     1         2.224
+                                      met4 3%
+Candidate, quadrant 2  1,890 / 3,013  met1 26%, met2 63%, met3 6%,     5.4 / 11    1         2.253
+                                      met4 4%
+Candidate, quadrant 3  1,673 / 3,203  met1 50%, met2 44%, met3 6%,     4.8 / 10    1         0.818
+                                      met4 1%
+Records                4,691 / 7,204  met1 49%, met2 29%, met3 14%,    10.9 / 130  1         6.325
+                                      met4 8%
+Readout                2,893 / 5,179  met1 47%, met2 46%, met3 5%,     5.7 / 11    2         3.470
+                                      met4 2%
+Configuration, q. 0    23 / 45        met1 24%, met2 30%, met3 46%     0.0 / 1     1         8.335
+Configuration, q. 1    34 / 573       met1 60%, met2 14%, met3 25%     0.2 / 1     1         7.565
+Configuration, q. 2    37 / 408       met1 45%, met2 11%, met3 42%,    0.0 / 1     1         7.984
+                                      met4 2%, met5 1%
+Configuration, q. 3    31 / 454       met1 56%, met2 12%, met3 31%     0.2 / 1     1         8.000
+Scan                   2,048 / 5,107  met1 12%, met2 77%, met3 3%,     3.4 / 10    0         2.391
+                                      met4 8%
+=====================  =============  ===============================  ==========  ========  ===========
+
+Every bus meets at ss. Mean lengths are within 2 um of T11-ECO7's; the longest bits differ
+by up to 3% (records: 7,204 against 6,996 um). The tightest is
+again quadrant 3's candidate, at 0.818 ns (``u_pair_b/offset_t1[8]`` from
+``u_quad3/cand[8]``), 0.546 ns less than in T11-ECO7; the cause of that change was not
+analysed here. The same report on T12 before its closing passes gave the same figures
+within 0.002 ns.
+
 5 Not measured yet
 ==================
 

@@ -63,4 +63,4 @@ T11-CTS2,trig_top,T11 placed database (study),tree stage with the clock gate mov
 T11-CTS3,trig_top,T11 placed database (study),as T11-CTS2 with far taps through own buffers,-1.587 (flow's reading before repair),-16.06,-0.633 (ss; before repair),n/a,n/a,L core 16.894 mm2,4 gates moved (3 through own buffers),working copy,dropped; separate checkout; hand-run
 T11-ECO8,trig_top,T11-ECO7 database (study),design round with the clock gate moves and port skew on sign-off's measure,-0.005 (flow's extraction after it),-0.01,-0.045 (ff; flow's extraction),n/a,n/a,L core 16.894 mm2,45 port clock buffers; 4 gates moved; 3 repeaters; 66 hold buffers,0aa9acf (working copy),no sign-off; separate checkout; hand-run
 T11-ECO9,trig_top,T11-ECO8 database (study),sizing round,-0.025 (flow's extraction after it; 2 endpoints),-0.05,+0.021 (ff; flow's extraction),n/a,n/a,L core 16.894 mm2,2 hold buffers; sizes,0aa9acf (working copy),port skew 0.331 ns early at most; no sign-off; separate checkout; hand-run
-T12,trig_top,RTL (freeze 56d8958) on R21 views,synthesis to finished GDS (make final-trig_top) with seven repair rounds,-0.022 (flow's extraction before round 7; 1 endpoint),-0.02,+0.081 (ff; flow's extraction),0 (global route),0 (router); 1 antenna net in the flow's check after round 7,L core 16.894 mm2,3 gates moved at the tree and 2 in round 1; 3 partition clock repeaters; 37 port clock buffers; tree +0.279 ns ss and hold -0.077 ns ff after its repair,0aa9acf,port skew 0.334 ns early at most (flow); no sign-off run yet
+T12,trig_top,RTL (freeze 56d8958) on R21 views,synthesis to finished GDS (make final-trig_top) with seven repair rounds,-0.022 (flow's extraction before round 7; 1 endpoint),-0.02,+0.081 (ff; flow's extraction),0 (global route),0 (router); 1 antenna net in the flow's check after round 7,L core 16.894 mm2,3 gates moved at the tree and 2 in round 1; 3 partition clock repeaters; 37 port clock buffers; tree +0.279 ns ss and hold -0.077 ns ff after its repair,0aa9acf,sign-off (runs/T12_signoff.txt): setup -0.0218 ns at ss (1 endpoint); 3 slew pins at 0.766 ns and 1 antenna net open; LVS, clocks and DRC (runs/T12_drc.txt) pass
