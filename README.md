@@ -10,21 +10,24 @@ every crossing in four SRAMs for readout on a Level-1 accept. Configuration is o
 
 *`quad_fit` after detailed routing and seven repair rounds on met1 to met4 (run R21): 1,656 x 830 um,
 segments enter on the west edge, candidate and configuration leave on the east. The routed
-top level (run T12, not yet signed off: the four partitions in the west column, the
-record SRAMs in two facing pairs at the east edge, the L with its notch at the northeast)
-is in `runs/trig_top_routed.png`.*
+top level (run T12-ECO9: the four partitions in the west column, the record SRAMs in two
+facing pairs at the east edge, the L with its notch at the northeast) is in
+`runs/trig_top_routed.png`.*
 
-The design is not signed off. Its status is given below.
+The design is not signed off. Every check of both levels passes in sign-off but the
+partition's size, which leaves the top's levels check open; of the project's own checks,
+flat timing (hold -0.031 ns at ff on three output ports) and the clock report's limit on
+skew within a port group fail (below).
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
-finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T11-ECO7_signoff.txt`).
-The partition's result is R21, rebuilt through its repair rounds with the flow of commit
-69bae27. The top's is still T11-ECO7, rebuilt from synthesis and signed off on the
-partition's views of R20-ECO5 with the flow of commit 7cdc4e4; its rebuild on R21's views
-with the clock changes of commit 0aa9acf (T12) was started and has not finished (see Open).
+finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9_signoff.txt`,
+DRC in a run of its own, `runs/T12-ECO9_drc.txt`). The partition's result is R21, rebuilt
+through its repair rounds with the flow of commit 69bae27. The top's is T12-ECO9, rebuilt
+from synthesis on R21's views (T12, flow of commit 0aa9acf) and finished through the
+closing repair stage of commits 485791b and 96194b3.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -32,23 +35,23 @@ with the clock changes of commit 0aa9acf (T12) was started and has not finished 
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
 | partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.051 ns at ss, hold +0.063 ns at ff, in func and shift (met) | R21, 69bae27 |
 | top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
-| top level, after the tree | setup met at ss, hold met at ff | +0.107 ns at ss, hold +0.100 ns at ff (flow's reading) | T11, ed747b2 |
-| top level, global route | no overflow | no overflow, in 56 s | T11, ed747b2 |
-| top level, routed, sign-off | setup and hold met | setup -0.071 ns in func at ss (4 of 7,913 endpoints, TNS -0.133 ns; a configuration register on a late gated clock into the z histogram), hold met at every corner (+0.084 ns) (not met) | T11-ECO7, 7cdc4e4 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0; LVS 1 open and 1 short (net9830 at a `probe_p_8` that a repair round used); routing passes in sign-off (a run of its own), DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R21, T11-ECO7 |
-| flat timing (both final netlists, sign-off's parasitics) | met | func ss -0.071 ns (TNS -0.13 ns; the top's own path), boundary setup +1.023 ns into and +0.867 ns out of the partitions; hold +0.011 ns at ff (+0.030 ns into the partitions) (setup not met) | T11-ECO7 with R20-ECO5 |
-| clock transition | 150 ps at tt (sign-off) | passes at both levels (T10-ECO4: 336 ps on 22 pins) | R21, T11-ECO7 |
-| antennas | no violation | both levels pass (R20-ECO5 had 1 net) | R21, T11-ECO7 |
-| slew and capacitance | Liberty limits | partition: no slew or capacitance miss (R21; R20-ECO5 had 1 capacitance pin 0.1 fF over); top: 2 slew pins at ss (`u_pair_a/u_line/u_macro/addr0[3]` 0.801 ns, `u_quad3/clk` 0.763 ns, against the SDC's 0.75 ns), no capacitance miss (T10-ECO4: 104 and 1) (top not met) | R21, T11-ECO7 |
-| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | partition passes (R21; the project's clock report on its tree stage reads 0.323 ns in the segment group against its own 0.30); top 0.525 ns in clk on 1 of 148 port registers (`u_record/ro_data[109]`) (not met) | R21, T11-ECO7 |
-| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T11-ECO7 and R20-ECO5) | bench `test=workload`, `make bench-netlist` on T11-ECO7 |
-| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T11-ECO7 and R20-ECO5) | bench `test=workload`, `make bench-netlist` on T11-ECO7 |
+| top level, after the tree | setup met at ss, hold met at ff | +0.279 ns at ss; hold -0.077 ns at ff on one endpoint, mended by the repair rounds (flow's reading; T11: +0.107 and +0.100 ns) (hold not met at this stage) | T12, 0aa9acf |
+| top level, global route | no overflow | no overflow | T12, 0aa9acf |
+| top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9, 96194b3 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0, routing and LVS pass in sign-off, DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R21, T12-ECO9 |
+| flat timing (both final netlists, sign-off's parasitics) | met | setup +0.009 ns at ss (the top's own path), boundary setup +1.047 ns into and +0.520 ns out of the partitions; hold -0.031 ns at ff in func and shift on 3 output ports (`veto[13]`, `veto[2]`, `veto[1]`, TNS -0.05 ns), +0.011 ns into the partitions (hold not met) | T12-ECO9 with R21 |
+| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R21, T12-ECO9 |
+| antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R21, T12-ECO9 |
+| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T12 had 3 slew pins at 0.766 ns before its closing repair) | R21, T12-ECO9 |
+| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.340 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.34 to 1.11 ns at ss on T12-ECO9 with sign-off's parasitics) | R21, T12-ECO9 |
+| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T12-ECO9 and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9 |
+| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T12-ECO9 and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9 |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R18 |
 | top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10, T11 |
 | channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10, T11 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels | R21, T11-ECO7 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (top 0.45%) | R21, T12-ECO9 |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
 
@@ -83,32 +86,38 @@ Closed:
   sign-off judges it (the mean of the slow and fast corners' arrivals before, which read the
   top's port registers as spread over 1.2 to 3.6 ns; at the slow corner the study rounds
   read 0.445 ns, as sign-off did).
-- Top rebuilt from synthesis on R20-ECO5's views and finished through `make
-  final-trig_top` (T11-ECO7): no global-route overflow, 0 router violations, seven repair
-  rounds on the routed database (two design rounds, a full round on placement estimates,
-  two diode rounds, a sizing round on extracted parasitics, a diode round), GDS with the
-  partition's and the SRAMs' layouts merged. Sign-off without DRC
-  (`runs/T11-ECO7_signoff.txt`): size, bench, coverage, mutants, structure, crossings,
-  equivalence, RTL match, gate simulation, placement, macros, grid, antenna, power, IR
-  drop, corners, parasitics, SDC, constraints, exceptions and goals pass; hold is met at
-  every corner, clock transition passes, no capacitance miss. The top's figures are in
-  `runs/signoff.csv` for the first time. The routing check (its first tiles
-  stopped when the machine ran out of memory) and DRC passed in runs of their own (DRC in
-  95 minutes, with the partition and the SRAMs as black boxes and density not checked).
+- Top rebuilt from synthesis on R21's views (T12, `make final-trig_top` end to end in 3 h
+  25 min, flow of commit 0aa9acf): no global-route overflow, 0 router violations, seven
+  repair rounds on the routed database, GDS with the partition's and the SRAMs' layouts
+  merged. Its sign-off (`runs/T12_signoff.txt`) left setup -0.0218 ns at ss on one
+  endpoint, 3 slew pins on one net (0.766 ns against 0.75 ns) and one antenna net that
+  eight diodes had not mended; LVS, clocks (port register skew) and DRC (a run of its own)
+  passed there.
+- A closing repair stage after the rounds (`make close-trig_top`,
+  `flow/trig_top/close_rounds.sh` and `flow/trig_top/eco_close.tcl`, commits 485791b and
+  96194b3) runs the rounds' repair script twice more on fresh extractions: it sizes up the
+  driver of each slew or capacitance miss, moves the far sinks of an antenna net that a
+  diode cannot mend to a buffer at its driver, repairs setup by sizes and hold, and then
+  mends what its own routing leaves. On T12 (T12-ECO9) it took the flow's setup from
+  -0.022 to +0.009 ns at ss and left no antenna net and no slew miss; rerun with only its
+  comments changed, it gave byte-identical databases at six threads.
+- Top sign-off on T12-ECO9 (`runs/T12-ECO9_signoff.txt`, every check but DRC, 66 minutes):
+  28 checks pass, among them slack (setup +0.009 ns at ss, hold +0.081 ns at ff, in func
+  and shift at every corner), electrical, clocks (port register skew 0.340 ns against 0.5
+  ns), antenna, LVS, routing, IR drop (0.45%), power, equivalence, RTL match, gate
+  simulation, crossings, size, mutants and coverage; only levels is open, since the
+  partition's run has its size open. DRC, in a run of its own (`runs/T12-ECO9_drc.txt`, 91 minutes), passes with the
+  partition and the SRAMs as black boxes and density not checked, as its notes say.
+- The project's checks on T12-ECO9's final netlists with R21's: the scan shift through all
+  20 top chains (25,607 flops), the four-state reset simulation (no unknown on `veto`,
+  `ro_valid`, `apb_pready`, `apb_pslverr`) and the bench (40 runs from all ones and three
+  random starts: latency 19 clocks, fit_rate 1.0) pass. Bus plan measured on T12-ECO9
+  (`doc/bus_plan.rst`, section 4.9): every bus meets at ss, quadrant 3's candidate with
+  0.818 ns the tightest.
 - The repair rounds run through `flow/common/eco_rounds.sh`, which keeps a round whose own
   inputs and mode are unchanged: T11's sizing and diode rounds (6 and 7) ran without
   rerunning rounds 1 to 5. A `repair_timing` on the top that stops with GRT-0703 keeps its
   moves (`flow/trig_top/eco_level.tcl`).
-- Flat timing of both levels in func and shift at ss and ff (T11-ECO7 with R20-ECO5): hold
-  met at every corner (+0.011 ns at ff), boundary setup +1.023 ns into and +0.867 ns out of
-  the partitions; the only setup miss is the top's own (-0.071 ns).
-- The project's checks on the final netlists of T11-ECO7 with R20-ECO5: the scan shift
-  through all 20 top chains (25,607 flops), the four-state reset simulation (1,633
-  samples, no unknown on `veto`, `ro_valid`, `apb_pready`, `apb_pslverr`) and the bench
-  (40 runs from all ones and three random starts: latency 19 clocks, fit_rate 1.0) pass;
-  the scan shift through the partition's 4 chains on R20-ECO5 passes.
-- Bus plan measured on the routed top of T11-ECO7 (`doc/bus_plan.rst`, section 4.8): every
-  bus meets at ss with 1.3 ns or more.
 - Study rounds on R20-ECO5's database (R20-ECO6 and R20-ECO7, hand-run with the loop's
   commands in a separate checkout; `runs/records.rst`) mended the partition's last
   capacitance pin and antenna net, and the partition's flow took their changes and seven
@@ -143,34 +152,30 @@ Open:
 - Partition (R21): only size is open in sign-off. The project's clock report on its tree
   stage reads 0.323 ns of skew within the segment port group against its own 0.30 ns
   (sign-off's clocks check passes), so `make clock-report-quad_fit` fails.
-- Top (T11-ECO7): setup -0.071 ns at ss on 4 endpoints, worst `u_cfg/zhist_cfg[6]` to
-  `u_zhist/background_pipe[0]`: the gated configuration clock runs through four delay
-  buffers of the tree, two own leaf buffers of the repair rounds and the clock gate, and
-  reaches the launching register 1.4 ns after the register tree reaches the capturing one;
-  2 slew pins at ss (`u_pair_a/u_line/u_macro/addr0[3]` 0.801 ns, the partition clock pin
-  `u_quad3/clk` 0.763 ns, against 0.75 ns); port register skew 0.525 ns on 1 of 148 port
-  registers (`u_record/ro_data[109]`, which the rounds' own trace, at 147 registers, did
-  not count); LVS: 1 open and 1 short on net9830, whose route ends on the inside of
-  `wire9831`, a `probe_p_8` that a repair round used because the rounds did not apply the
-  platform's dont-use list (mended in the flow at commit 69bae27, after T11); levels (the
-  partition's run has items open). The project's clock report reads 0.532 ns in the
-  segment group, 0.476 ns in readout, 0.542 ns in APB and 0.36 to 0.91 ns in the
-  partitions' boundary groups against its own 0.30 ns. The sign-off run's verdict was
-  SIGNOFF FAIL, since the LVS row was added after it started and the routing check's tiles
-  ran out of memory beside the partition's rebuild; routing then passed and LVS read OPEN
-  in runs of their own, so with the present rows the top's open checks are slack, clocks,
-  electrical, LVS and levels (see `runs/records.rst`).
-- The top rebuilt from synthesis on R21's views with the flow of commit 0aa9acf (T12,
-  `make final-trig_top` end to end in 3 h 25 min, `runs/records.rst`) has no sign-off
-  yet. The flow's readings: tree stage +0.279 ns at ss after its repair (hold -0.077 ns at
-  ff on one endpoint), global route with no overflow, router 0 violations, and after six
-  of its seven repair rounds setup -0.022 ns at ss on one endpoint (T11: -0.071 at the
-  same point), hold +0.081 ns at ff, port register skew 0.334 ns early at most on
-  sign-off's measure; one antenna net in the flow's check after the last round
-  (`u_cfg/part_back[111]`). Until T12 is signed off, the top's figures are T11-ECO7's, on
-  R20-ECO5's views, and the items above stay open. `make signoff` has not been run end to
-  end; each of its parts ran on its own.
-- Weaknesses found: the setup repair's gate cloning can leave weak drivers on long wires
+- Top (T12-ECO9): in sign-off only levels is open, through the partition's size
+  (`signoff/pending`). Flat timing of both levels (`make flat-timing` on the final
+  netlists and sign-off's parasitics, T12-ECO9 with R21) fails: hold -0.031 ns at ff in
+  func and shift on the output ports `veto[13]`, `veto[2]` and `veto[1]` (TNS -0.05 ns).
+  The output budgets are referenced to the register nearest the mean clock arrival
+  (the SDC's clock arrival helper); the top's sign-off counts only the top's own registers
+  in that mean, the flat run counts the partitions' registers too, whose later clock moves
+  the reference (a register in `u_quad3` at 2.028 ns at ff, where the veto registers are
+  clocked at 1.726 ns). Setup in the flat run is met (+0.009 ns at ss); boundary paths
+  meet with +1.047 ns into and +0.520 ns out of the partitions at ss, +0.011 ns of hold
+  into them at ff. The project's clock report on T12-ECO9 with sign-off's parasitics
+  (`make clock-report-trig_top` on the final database) fails: skew within the port groups
+  at ss 0.896 ns (segments), 0.403 ns (readout), 0.659 ns (APB) and 0.34 to 1.11 ns in the
+  partitions' boundary groups, against its own 0.30 ns (sign-off's port register check,
+  against the mean of all registers, passes at 0.340 ns).
+- `make signoff` has not been run end to end: the partition's flow from synthesis (its
+  detailed route alone took 2 h 7 min in R18, its seven rounds about 3 h in R21), the top's
+  (3 h 25 min) and both sign-offs take longer than one session of the machine; each of its
+  parts ran on its own.
+- Weaknesses found: the closing repair's pin lookup and size search repeat the shapes of
+  `flow/common/eco_antenna.tcl`, and its pass calls those of `eco_rounds.sh`, since the
+  shared scripts stay as the partition's signed-off rounds read them; the rounds' sizing
+  repair does not judge slew (T12's slew pins came from a load that a round had sized
+  up); the setup repair's gate cloning can leave weak drivers on long wires
   (R18-ECO4); on the top, a clock change in a repair round is timed on its routed wire only
   in the next round, so the top's clock repairs stop after round 2; R20-ECO5's
   abstract has no antenna gate areas on its input pins, so sign-off's antenna check at the
@@ -225,6 +230,7 @@ library. The kits are sky130hd and the sky130 OpenRAM macros from `$PDK_ROOT`.
 | `make scan-sim-quad_fit`, `make scan-sim-trig_top`, `make four-state`, `make bench-netlist` | scan shift, four-state reset and bench runs on the final netlists, each with a `-selftest` target that must fail |
 | `make clock-report-quad_fit`, `make flat-timing`, `make fpcheck-quad_fit`, `make fpcheck-trig_top` | skew and insertion delay at port registers, flat timing of both levels, floorplan check |
 | `make eco-quad_fit`, `make eco-trig_top` | repair rounds on the routed database (`ECO_ROUNDS`), each on a fresh extraction, with clock repairs and antenna diodes, then routing of the changed nets; a round whose own inputs and mode are unchanged is kept (`flow/common/eco_rounds.sh`) |
+| `make close-trig_top` | the top's closing repair after its rounds (`flow/trig_top/close_rounds.sh`): driver sizes for slew and capacitance misses, buffers for antenna nets that diodes do not mend, a sizing pass for setup and hold, then a pass for what its routing leaves; finishing reads its database |
 | `make final-trig_top`, `make image-routed-quad_fit`, `make image-routed-trig_top` | the top's finished database and merged GDS; pictures of the routed levels for `runs/` |
 | `make bus-report`, `make bus-report-selftest` | lengths, layers, stations and slack of the top's long buses (`doc/bus_plan.rst`) |
 | `make signoff` | every level from a clean checkout, then `signoff run` on each |
