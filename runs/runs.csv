@@ -64,4 +64,4 @@ T11-CTS3,trig_top,T11 placed database (study),as T11-CTS2 with far taps through 
 T11-ECO8,trig_top,T11-ECO7 database (study),design round with the clock gate moves and port skew on sign-off's measure,-0.005 (flow's extraction after it),-0.01,-0.045 (ff; flow's extraction),n/a,n/a,L core 16.894 mm2,45 port clock buffers; 4 gates moved; 3 repeaters; 66 hold buffers,0aa9acf (working copy),no sign-off; separate checkout; hand-run
 T11-ECO9,trig_top,T11-ECO8 database (study),sizing round,-0.025 (flow's extraction after it; 2 endpoints),-0.05,+0.021 (ff; flow's extraction),n/a,n/a,L core 16.894 mm2,2 hold buffers; sizes,0aa9acf (working copy),port skew 0.331 ns early at most; no sign-off; separate checkout; hand-run
 T12,trig_top,RTL (freeze 56d8958) on R21 views,synthesis to finished GDS (make final-trig_top) with seven repair rounds,-0.022 (flow's extraction before round 7; 1 endpoint),-0.02,+0.081 (ff; flow's extraction),0 (global route),0 (router); 1 antenna net in the flow's check after round 7,L core 16.894 mm2,3 gates moved at the tree and 2 in round 1; 3 partition clock repeaters; 37 port clock buffers; tree +0.279 ns ss and hold -0.077 ns ff after its repair,0aa9acf,sign-off (runs/T12_signoff.txt): setup -0.0218 ns at ss (1 endpoint); 3 slew pins at 0.766 ns and 1 antenna net open; LVS, clocks and DRC (runs/T12_drc.txt) pass
-T12-ECO9,trig_top,T12 on R21 views,closing repair (make close-trig_top: a sizing pass and a pass without timing repair) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (run of its own; black boxes; density not checked),die 20.452 mm2 (core 20.059),1 driver sized up; 1 isolation buffer; 1 cell sized and 1 pin swap,96194b3,sign-off (runs/T12-ECO9_signoff.txt): 28 passed; levels open (partition size); flat timing hold -0.031 ns at ff on 3 veto outputs
+T12-ECO9,trig_top,T12 on R21 views,closing repair (make close-trig_top: a sizing pass and a pass without timing repair) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (run of its own; black boxes; density not checked),die 20.452 mm2 (core 20.059),1 driver sized up; 1 isolation buffer; 1 cell sized and 1 pin swap,96194b3,sign-off (runs/T12-ECO9_signoff_full.txt): SIGNOFF OPEN, 29 passed; levels open (partition size); flat timing hold -0.031 ns at ff on 3 veto outputs

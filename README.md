@@ -23,8 +23,8 @@ skew within a port group fail (below).
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
-finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9_signoff.txt`,
-DRC in a run of its own, `runs/T12-ECO9_drc.txt`). The partition's result is R21, rebuilt
+finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9_signoff_full.txt`,
+every check in one run, SIGNOFF OPEN with 29 passed and levels open). The partition's result is R21, rebuilt
 through its repair rounds with the flow of commit 69bae27. The top's is T12-ECO9, rebuilt
 from synthesis on R21's views (T12, flow of commit 0aa9acf) and finished through the
 closing repair stage of commits 485791b and 96194b3.
@@ -106,7 +106,9 @@ Closed:
   and shift at every corner), electrical, clocks (port register skew 0.340 ns against 0.5
   ns), antenna, LVS, routing, IR drop (0.45%), power, equivalence, RTL match, gate
   simulation, crossings, size, mutants and coverage; only levels is open, since the
-  partition's run has its size open. DRC, in a run of its own (`runs/T12-ECO9_drc.txt`, 91 minutes), passes with the
+  partition's run has its size open. A second run with every check, DRC included
+  (`runs/T12-ECO9_signoff_full.txt`, `-j 8`, 100 minutes), reads SIGNOFF OPEN: 29
+  passed, levels open. DRC, first in a run of its own (`runs/T12-ECO9_drc.txt`, 91 minutes), passes with the
   partition and the SRAMs as black boxes and density not checked, as its notes say.
 - The project's checks on T12-ECO9's final netlists with R21's: the scan shift through all
   20 top chains (25,607 flops), the four-state reset simulation (no unknown on `veto`,
