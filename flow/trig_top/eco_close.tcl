@@ -187,3 +187,16 @@ set isolated [eco_close_isolate $::env(ECO_ANTENNA_REPORT) $::env(ECO_CLOSE_ISOL
 set filtered $::env(REPORTS_DIR)/$::env(ECO_STAGE)_antennas_for_diodes.log
 eco_close_filter_report $::env(ECO_ANTENNA_REPORT) $filtered $isolated
 set ::env(ECO_ANTENNA_REPORT) $filtered
+
+# Notch outputs: hold against the assembly's reference
+# Flat timing counts the partitions' registers in the mean clock arrival
+# that the output budgets refer to, so its reference register is clocked
+# later than the top's own. On T12-ECO9 at ff that reference was clocked
+# at 2.028 ns against 1.74 ns here, and veto[13] missed hold by 0.031 ns
+# in flat timing while the top's sign-off read +0.26 ns. The repair below
+# therefore sees the notch outputs' min output delay ECO_CLOSE_NOTCH_HOLD
+# below the SDC's (a negative min output delay raises the hold
+# requirement). Setup at these ports keeps about 5 ns at ss. Sign-off reads
+# the SDC as written.
+set_output_delay {*}$clk_outside -min [expr {-$::env(ECO_CLOSE_NOTCH_HOLD)}] $notch_outputs
+puts "eco: notch outputs repaired for hold $::env(ECO_CLOSE_NOTCH_HOLD) ns beyond the SDC's min output delay"
