@@ -444,6 +444,10 @@ again quadrant 3's candidate, at 0.818 ns (``u_pair_b/offset_t1[8]`` from
 analysed here. The same report on T12 before its closing passes gave the same figures
 within 0.002 ns.
 
+On run T12-ECO9B, whose closing passes also gave the veto outputs hold buffers, the report
+gives the same lengths, layers, repeaters and stations, and the same slacks within 0.015 ns
+(quadrant 3's candidate 0.819 ns, readout 3.455 ns).
+
 5 Not measured yet
 ==================
 

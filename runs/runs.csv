@@ -66,3 +66,4 @@ T11-ECO9,trig_top,T11-ECO8 database (study),sizing round,-0.025 (flow's extracti
 T12,trig_top,RTL (freeze 56d8958) on R21 views,synthesis to finished GDS (make final-trig_top) with seven repair rounds,-0.022 (flow's extraction before round 7; 1 endpoint),-0.02,+0.081 (ff; flow's extraction),0 (global route),0 (router); 1 antenna net in the flow's check after round 7,L core 16.894 mm2,3 gates moved at the tree and 2 in round 1; 3 partition clock repeaters; 37 port clock buffers; tree +0.279 ns ss and hold -0.077 ns ff after its repair,0aa9acf,sign-off (runs/T12_signoff.txt): setup -0.0218 ns at ss (1 endpoint); 3 slew pins at 0.766 ns and 1 antenna net open; LVS, clocks and DRC (runs/T12_drc.txt) pass
 T12-ECO9,trig_top,T12 on R21 views,closing repair (make close-trig_top: a sizing pass and a pass without timing repair) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (run of its own; black boxes; density not checked),die 20.452 mm2 (core 20.059),1 driver sized up; 1 isolation buffer; 1 cell sized and 1 pin swap,96194b3,sign-off (runs/T12-ECO9_signoff_full.txt): SIGNOFF OPEN, 29 passed; levels open (partition size); flat timing hold -0.031 ns at ff on 3 veto outputs
 R22,quad_fit,RTL (freeze 56d8958); fourteen mappings (study),synthesis only (ideal clocks; no wires),+2.54 (best mapping with the clock met: Booth multipliers),n/a,n/a,n/a,n/a,n/a,84218 logic cells at +2.54 ns; 46220 at -8.45 ns,5f33ed5 (flow settings on the command line),no mapping reaches 51000 logic cells with the clock met; flow mapping kept; size stays open
+T12-ECO9B,trig_top,T12 on R21 views,closing repair again with the notch outputs held for the flat reference (three passes) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (black boxes; density not checked),die 20.452 mm2 (core 20.059),14 hold buffers on veto outputs; 2 isolation buffers; 1 diode; 1 driver sized up,6e5b305 with TRIG_TOP_CLOSE_MODES = size 0 0,sign-off (runs/T12-ECO9B_signoff_full.txt): SIGNOFF OPEN; 29 passed; levels open (partition size); flat timing passes (hold +0.011 ns at ff)

@@ -87,11 +87,14 @@ $(eval $(call orfs_backend,trig_top))
 # at ss in the flow's extraction, with one antenna net that eight diodes
 # had not mended (eco_close.tcl says why) and a slew miss on one net at ss
 # in its sign-off: a sizing pass for setup and hold that also mends those,
-# then a pass without timing repair for what its own repair and routing
-# leave. A stage of its own, so that the rounds are kept while it changes.
+# then passes without timing repair for what its own repair and routing
+# leave. With the notch outputs' hold buffers the first pass's routing left
+# one antenna net (net1359 at a scan flop's SCD, met1 ratio 483), whose
+# diode from the second pass was not enough, so a third pass isolates it.
+# A stage of its own, so that the rounds are kept while it changes.
 # ECO_CLOSE_NOTCH_HOLD is the extra hold that the notch outputs are repaired
 # for, since flat timing refers them to a later register (eco_close.tcl).
-TRIG_TOP_CLOSE_MODES   = size 0
+TRIG_TOP_CLOSE_MODES   = size 0 0
 TRIG_TOP_CLOSE_SETTINGS = ECO_CLOSE_ISOLATE_REACH=50 ECO_CLOSE_ISOLATE_BUFFER=sky130_fd_sc_hd__buf_4 \
                           ECO_CLOSE_NOTCH_HOLD=0.30
 TRIG_TOP_CLOSE_INPUTS  = flow/trig_top/close_rounds.sh flow/trig_top/eco_close.tcl

@@ -10,24 +10,25 @@ every crossing in four SRAMs for readout on a Level-1 accept. Configuration is o
 
 *`quad_fit` after detailed routing and seven repair rounds on met1 to met4 (run R21): 1,656 x 830 um,
 segments enter on the west edge, candidate and configuration leave on the east. The routed
-top level (run T12-ECO9: the four partitions in the west column, the record SRAMs in two
+top level (run T12-ECO9B: the four partitions in the west column, the record SRAMs in two
 facing pairs at the east edge, the L with its notch at the northeast) is in
 `runs/trig_top_routed.png`.*
 
 The design is not signed off. Every check of both levels passes in sign-off but the
-partition's size, which leaves the top's levels check open; of the project's own checks,
-flat timing (hold -0.031 ns at ff on three output ports) and the clock report's limit on
-skew within a port group fail (below).
+partition's size, which leaves the top's levels check open. Of the project's own checks,
+only the clock report's limit on skew within a port group fails (below); flat timing of
+both levels passes.
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
-finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9_signoff_full.txt`,
+finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9B_signoff_full.txt`,
 every check in one run, SIGNOFF OPEN with 29 passed and levels open). The partition's result is R21, rebuilt
-through its repair rounds with the flow of commit 69bae27. The top's is T12-ECO9, rebuilt
+through its repair rounds with the flow of commit 69bae27. The top's is T12-ECO9B, rebuilt
 from synthesis on R21's views (T12, flow of commit 0aa9acf) and finished through the
-closing repair stage of commits 485791b and 96194b3.
+closing repair stage as of this commit (three passes, the notch outputs held for the flat
+reference).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -37,21 +38,21 @@ closing repair stage of commits 485791b and 96194b3.
 | top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
 | top level, after the tree | setup met at ss, hold met at ff | +0.279 ns at ss; hold -0.077 ns at ff on one endpoint, mended by the repair rounds (flow's reading; T11: +0.107 and +0.100 ns) (hold not met at this stage) | T12, 0aa9acf |
 | top level, global route | no overflow | no overflow | T12, 0aa9acf |
-| top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9, 96194b3 |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0, routing and LVS pass in sign-off, DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R21, T12-ECO9 |
-| flat timing (both final netlists, sign-off's parasitics) | met | setup +0.009 ns at ss (the top's own path), boundary setup +1.047 ns into and +0.520 ns out of the partitions; hold -0.031 ns at ff in func and shift on 3 output ports (`veto[13]`, `veto[2]`, `veto[1]`, TNS -0.05 ns), +0.011 ns into the partitions (hold not met) | T12-ECO9 with R21 |
-| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R21, T12-ECO9 |
-| antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R21, T12-ECO9 |
-| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T12 had 3 slew pins at 0.766 ns before its closing repair) | R21, T12-ECO9 |
-| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.340 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.34 to 1.11 ns at ss on T12-ECO9 with sign-off's parasitics) | R21, T12-ECO9 |
-| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T12-ECO9 and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9 |
-| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T12-ECO9 and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9 |
+| top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9B |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0, routing and LVS pass in sign-off, DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R21, T12-ECO9B |
+| flat timing (both final netlists, sign-off's parasitics) | met | met in func and shift at ss and ff: setup +0.009 ns at ss (the top's own path), boundary setup +1.047 ns into and +0.520 ns out of the partitions, hold +0.011 ns at ff (into the partitions; T12-ECO9 had -0.031 ns on 3 veto outputs) | T12-ECO9B with R21 |
+| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R21, T12-ECO9B |
+| antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R21, T12-ECO9B |
+| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T12 had 3 slew pins at 0.766 ns before its closing repair) | R21, T12-ECO9B |
+| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.339 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.34 to 1.11 ns at ss on T12-ECO9B with sign-off's parasitics) | R21, T12-ECO9B |
+| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T12-ECO9B and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9B |
+| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T12-ECO9B and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9B |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
 | top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
 | partition utilization | 50% | 51.6% after placement | R18 |
 | top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10, T11 |
 | channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10, T11 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (top 0.45%) | R21, T12-ECO9 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (top 0.45%) | R21, T12-ECO9B |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
 
@@ -116,6 +117,16 @@ Closed:
   random starts: latency 19 clocks, fit_rate 1.0) pass. Bus plan measured on T12-ECO9
   (`doc/bus_plan.rst`, section 4.9): every bus meets at ss, quadrant 3's candidate with
   0.818 ns the tightest.
+- T12-ECO9B, the closing stage run again on T12's rounds: flat timing of T12-ECO9 had
+  missed hold on three veto outputs, since its output budget reference is a partition
+  register clocked later than the top's own reference. The closing passes now repair the
+  notch outputs for 0.30 ns more hold than the SDC asks (`ECO_CLOSE_NOTCH_HOLD`; 14 hold
+  buffers), and a third pass isolates the antenna net that those buffers' routing left
+  (`runs/records.rst`). Sign-off with every check (`runs/T12-ECO9B_signoff_full.txt`, 109
+  minutes): SIGNOFF OPEN, 29 passed, levels open; setup +0.009 ns at ss, hold +0.081 ns at
+  ff, port register skew 0.339 ns, DRC passes. Flat timing passes in func and shift at ss
+  and ff (hold +0.011 ns at ff, into the partitions). Scan shift, the four-state reset
+  simulation and the bench on the netlists (latency 19 clocks, fit_rate 1.0) pass again.
 - The repair rounds run through `flow/common/eco_rounds.sh`, which keeps a round whose own
   inputs and mode are unchanged: T11's sizing and diode rounds (6 and 7) ran without
   rerunning rounds 1 to 5. A `repair_timing` on the top that stops with GRT-0703 keeps its
@@ -150,30 +161,32 @@ Open:
   17,000 estimate, and the top's own logic 41,632 against 16,000 (specification, section
   12). The locked planned sizes (`cells = 34000` for the partition, `32000` for the top)
   are twice the requirements' estimates, and the partition exceeds 1.5 times its planned
-  size (`signoff/pending`).
+  size (`signoff/pending`). Fourteen other mappings of the frozen RTL (run R22, synthesis
+  only) did not change that: Booth multipliers gave 84,218 cells with the clock met, and
+  every mapping under 51,000 cells missed the clock by 8 ns or more at ss. Meeting the
+  size would take further pipeline stages in the road, input and line units, which cost
+  cells and latency.
 - Partition (R21): only size is open in sign-off. The project's clock report on its tree
   stage reads 0.323 ns of skew within the segment port group against its own 0.30 ns
   (sign-off's clocks check passes), so `make clock-report-quad_fit` fails.
-- Top (T12-ECO9): in sign-off only levels is open, through the partition's size
-  (`signoff/pending`). Flat timing of both levels (`make flat-timing` on the final
-  netlists and sign-off's parasitics, T12-ECO9 with R21) fails: hold -0.031 ns at ff in
-  func and shift on the output ports `veto[13]`, `veto[2]` and `veto[1]` (TNS -0.05 ns).
-  The output budgets are referenced to the register nearest the mean clock arrival
-  (the SDC's clock arrival helper); the top's sign-off counts only the top's own registers
-  in that mean, the flat run counts the partitions' registers too, whose later clock moves
-  the reference (a register in `u_quad3` at 2.028 ns at ff, where the veto registers are
-  clocked at 1.726 ns). Setup in the flat run is met (+0.009 ns at ss); boundary paths
-  meet with +1.047 ns into and +0.520 ns out of the partitions at ss, +0.011 ns of hold
-  into them at ff. The project's clock report on T12-ECO9 with sign-off's parasitics
+- Top (T12-ECO9B): in sign-off only levels is open, through the partition's size
+  (`signoff/pending`). The project's clock report on T12-ECO9B with sign-off's parasitics
   (`make clock-report-trig_top` on the final database) fails: skew within the port groups
-  at ss 0.896 ns (segments), 0.403 ns (readout), 0.659 ns (APB) and 0.34 to 1.11 ns in the
+  at ss 0.896 ns (segments, which is the spread of the four partition clock pins with
+  their insertion), 0.403 ns (readout), 0.657 ns (APB) and 0.34 to 1.11 ns in the
   partitions' boundary groups, against its own 0.30 ns (sign-off's port register check,
-  against the mean of all registers, passes at 0.340 ns).
+  against the mean of all registers, passes at 0.339 ns).
 - `make signoff` has not been run end to end: the partition's flow from synthesis (its
   detailed route alone took 2 h 7 min in R18, its seven rounds about 3 h in R21), the top's
   (3 h 25 min) and both sign-offs take longer than one session of the machine; each of its
-  parts ran on its own.
-- Weaknesses found: the closing repair's pin lookup and size search repeat the shapes of
+  parts ran on its own. A run from a clean clone of commit 6e5b305 in a build folder of its
+  own was started and had reached the partition's detailed route when this was written;
+  its stages keep their stamps, so a later run resumes after the last finished stage. Its
+  partition tree stage gave R18's figures exactly (+0.255 ns at ss, hold +0.101 ns at ff).
+- Weaknesses found: the notch outputs' extra hold in the closing passes (0.30 ns) is a
+  figure read from T12-ECO9's flat run (the flat reference 0.29 ns later at ff than the
+  top's), not derived by the flow, so a top with other partition clock arrivals needs it
+  measured again; the closing repair's pin lookup and size search repeat the shapes of
   `flow/common/eco_antenna.tcl`, and its pass calls those of `eco_rounds.sh`, since the
   shared scripts stay as the partition's signed-off rounds read them; the rounds' sizing
   repair does not judge slew (T12's slew pins came from a load that a round had sized
