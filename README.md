@@ -27,7 +27,7 @@ finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9B_sign
 every check in one run, SIGNOFF OPEN with 29 passed and levels open). The partition's result is R21, rebuilt
 through its repair rounds with the flow of commit 69bae27. The top's is T12-ECO9B, rebuilt
 from synthesis on R21's views (T12, flow of commit 0aa9acf) and finished through the
-closing repair stage as of this commit (three passes, the notch outputs held for the flat
+closing repair stage of commit 8dae3be (three passes, the notch outputs held for the flat
 reference).
 
 | target | required | measured | run, commit |
@@ -38,8 +38,8 @@ reference).
 | top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
 | top level, after the tree | setup met at ss, hold met at ff | +0.279 ns at ss; hold -0.077 ns at ff on one endpoint, mended by the repair rounds (flow's reading; T11: +0.107 and +0.100 ns) (hold not met at this stage) | T12, 0aa9acf |
 | top level, global route | no overflow | no overflow | T12, 0aa9acf |
-| top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9B |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0, routing and LVS pass in sign-off, DRC passes (a run of its own; partition and SRAMs as black boxes, density not checked) | R21, T12-ECO9B |
+| top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9B, 8dae3be |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0, routing, LVS and DRC pass in sign-off (DRC with the partition and SRAMs as black boxes, density not checked) | R21, T12-ECO9B |
 | flat timing (both final netlists, sign-off's parasitics) | met | met in func and shift at ss and ff: setup +0.009 ns at ss (the top's own path), boundary setup +1.047 ns into and +0.520 ns out of the partitions, hold +0.011 ns at ff (into the partitions; T12-ECO9 had -0.031 ns on 3 veto outputs) | T12-ECO9B with R21 |
 | clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R21, T12-ECO9B |
 | antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R21, T12-ECO9B |
