@@ -181,8 +181,11 @@ Open:
   (3 h 25 min) and both sign-offs take longer than one session of the machine; each of its
   parts ran on its own. A run from a clean clone of commit 6e5b305 in a build folder of its
   own was started and had reached the partition's detailed route when this was written;
-  its stages keep their stamps, so a later run resumes after the last finished stage. Its
-  partition tree stage gave R18's figures exactly (+0.255 ns at ss, hold +0.101 ns at ff).
+  its stages keep their stamps, so a later run resumes after the last finished stage. The
+  clone was moved to commit 8dae3be during the partition's rounds (the partition's inputs
+  are the same in both), so that the top's stages get the three closing passes. Its
+  partition tree stage gave R18's figures exactly (+0.255 ns at ss, hold +0.101 ns at ff),
+  and its extraction before round 1 R21's (-4.669 ns at ss).
 - Weaknesses found: the notch outputs' extra hold in the closing passes (0.30 ns) is a
   figure read from T12-ECO9's flat run (the flat reference 0.29 ns later at ff than the
   top's), not derived by the flow, so a top with other partition clock arrivals needs it
