@@ -69,7 +69,9 @@
       "+test=reset_apb +seed=2",
       "+test=reset_apb +seed=12",
       "+test=reset_both +seed=3",
-      "+test=reset_both +seed=13"
+      "+test=reset_both +seed=13",
+      "+test=reset_part +seed=4",
+      "+test=reset_part +seed=14"
     ]
   },
   "spec": "doc/spec.rst",

@@ -33,6 +33,7 @@ OP_WAIT = 0x0C
 OP_LABEL = 0x0D
 OP_TEST_MODE = 0x0E
 OP_RELEASE = 0x0F
+OP_WRITE_RESET = 0x10
 
 RESET_CLK = 1
 RESET_APB = 2
@@ -151,6 +152,10 @@ class Case:
 
     def sweep(self, kind, read_access, phases, sub):
         self.op(OP_SWEEP, a=kind | (4 if read_access else 0), b=phases, c=("sub", sub))
+
+    def write_reset(self, addr, mask, step):
+        # The bench picks the values, so the register model is left as it is
+        self.op(OP_WRITE_RESET, addr=addr, a=mask, b=step)
 
     def held(self, kind, length_ns):
         self.op(OP_HELD, a=kind, b=length_ns)
@@ -1113,6 +1118,46 @@ def build_reset(name, kind, seed, phases=10):
 
 
 # ---------------------------------------------------------------------------
+# Writes that meet a reset of the clk domain
+# ---------------------------------------------------------------------------
+
+# Falls of rst_n, in clk periods after the setup phase, up to a few clocks past
+# the slowest apb_pready (nine pclk cycles)
+WRITE_RESET_STEPS = 40
+WRITE_RESET_ROUNDS = 2
+
+
+def partition_groups():
+    inverse = [(4 * mask + entry, 0xFFFF) for mask in range(16) for entry in range(3)]
+    road = [(0x40 + j, 0xF) for j in range(tm.ROADS)]
+    dscale = [(0x50 + layer, 0xFF) for layer in range(6)]
+    z_registers = [(0x58, 0xFF), (0x59, 0xFF), (0x5A, 0x1FF)]
+    return [dscale, inverse, road, z_registers]
+
+
+def build_reset_part():
+    case = Case("reset_part")
+    rng = random.Random(5004)
+    groups = partition_groups()
+
+    case.label("traffic")
+    case.traffic(True)
+    case.accept(2)
+
+    for sweep in range(WRITE_RESET_ROUNDS):
+        case.label(f"sweep {sweep}")
+        for step in range(WRITE_RESET_STEPS):
+            for quadrant in range(4):
+                group = groups[(sweep + step + quadrant) % len(groups)]
+                cfg_addr, mask = rng.choice(group)
+                case.write_reset(tm.partition_address(quadrant, cfg_addr), mask, step)
+            word = rng.randrange(tm.LINE_WORDS)
+            case.write_reset(tm.LINE_A_BASE + 4 * word, MASK32, step)
+            case.write_reset(tm.LINE_B_BASE + 4 * word, MASK32, step)
+    return case, None
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 
@@ -1125,6 +1170,7 @@ def main():
         lambda: build_reset("reset_clk", RESET_CLK, 5001),
         lambda: build_reset("reset_apb", RESET_APB, 5002),
         lambda: build_reset("reset_both", RESET_BOTH, 5003),
+        build_reset_part,
     ]
     for build in builds:
         case, info = build()

@@ -50,6 +50,7 @@ module trig_tb;
   localparam logic [7:0] OP_LABEL       = 8'h0D;
   localparam logic [7:0] OP_TEST_MODE   = 8'h0E;
   localparam logic [7:0] OP_RELEASE     = 8'h0F;
+  localparam logic [7:0] OP_WRITE_RESET = 8'h10;
 
   localparam logic [1:0] KIND_CLK = 2'b01;
 
@@ -775,10 +776,12 @@ module trig_tb;
       apb_read(A_ZHIST_CFG, zhist, 32'hFFFF_FFFF, 1'b0, rdata);
     end
 
-    // a write is done whole or not at all
+    // a write is kept when it completed normally, else done whole or not at all
     apb_read(A_SPARE, 32'd0, 32'd0, 1'b0, seen);
     if (read_access && seen !== spare_value)
       fail($sformatf("spare word changed by a read: %h", seen));
+    else if (!read_access && status == 0 && !err && seen !== new_value)
+      fail($sformatf("write completed normally was lost: %h, expected %h", seen, new_value));
     else if (!read_access && seen !== spare_value && seen !== new_value)
       fail($sformatf("torn write: %h, neither old %h nor new %h", seen, spare_value, new_value));
     spare_value = seen;
@@ -792,6 +795,105 @@ module trig_tb;
       reset_event(kind, read_access, phase);
       run_ops(sub_first, sub_first + sub_count);
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Writes that meet a reset of the clk domain
+  // ---------------------------------------------------------------------------
+  logic [31:0] target_value [int];
+  int          partition_normal  = 0;
+  int          partition_lost    = 0;
+  int          partition_refused = 0;
+  int          line_normal       = 0;
+  int          line_lost         = 0;
+  int          line_refused      = 0;
+
+  task automatic write_reset(input logic [15:0] addr, input logic [31:0] mask, input int step);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    logic [31:0] seen;
+    logic        err;
+    int          cycles;
+    int          status;
+    real         t_setup_end;
+    real         t_done;
+    real         limit;
+    bit          partition;
+    bit          normal;
+
+    partition = addr[15:12] == 4'h1;
+    label     = $sformatf("write %h step %0d", addr, step);
+
+    // first write to the target
+    if (!target_value.exists(int'(addr))) begin
+      target_value[int'(addr)] = random_word() & mask;
+      apb_write(addr, target_value[int'(addr)], 1'b0);
+    end
+    old_value = target_value[int'(addr)];
+    new_value = random_word() & mask;
+    if (new_value == old_value)
+      new_value = ~old_value & mask;
+
+    // Idle clocks of a random count move clk against pclk, so that each seed
+    // sweeps the fall over other phases of the two clocks.
+    repeat (random_word() % 8) @(posedge clk);
+
+    // write under test, rst_n falls step clk periods after its setup phase
+    @(pclk_sample);
+    apb_abort = 1'b0;
+    fork
+      apb_access(1'b1, addr, new_value, rdata, err, cycles, status, t_setup_end, t_done);
+      begin
+        @(pclk_fall);
+        #(PCLK_PERIOD / 2.0 + real'(step) * clk_period);
+        @(negedge clk);
+        clk_reset_assert();
+        #(RESET_NS);
+        rst_n        = 1'b1;
+        t_rst_n_rise = $realtime;
+      end
+    join
+
+    // the access itself
+    normal = status == 0 && !err;
+    if (status != 0) begin
+      fail("write under test not completed");
+    end else if (t_done > t_rst_n_fall) begin
+      limit = (t_setup_end > t_rst_n_fall ? t_setup_end : t_rst_n_fall) + 5.0 * PCLK_PERIOD + 1.0;
+      if (t_done > limit)
+        fail($sformatf("write completed %0.1f ns after rst_n fell", t_done - t_rst_n_fall));
+    end else if (err) begin
+      fail("write before the reset completed with apb_pslverr");
+    end
+
+    first_access(KIND_CLK, 32'd0, 1'b1);
+
+    // the target after the reset
+    apb_read(addr, 32'd0, 32'd0, 1'b0, seen);
+    if (normal) begin
+      if (partition)
+        partition_normal++;
+      else
+        line_normal++;
+      if (seen !== new_value) begin
+        if (partition)
+          partition_lost++;
+        else
+          line_lost++;
+        fail($sformatf("write completed normally was lost: %h reads %h, written %h, before %h",
+                       addr, seen, new_value, old_value));
+      end
+    end else begin
+      if (partition)
+        partition_refused++;
+      else
+        line_refused++;
+      if (seen !== old_value && seen !== new_value)
+        fail($sformatf("torn write: %h reads %h, neither old %h nor new %h",
+                       addr, seen, old_value, new_value));
+    end
+    target_value[int'(addr)] = seen;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -995,6 +1097,7 @@ module trig_tb;
         OP_WAIT:        repeat (int'(a)) @(posedge clk);
         OP_TEST_MODE:   test_mode = a[0];
         OP_RELEASE:     presetn_release(real'(a));
+        OP_WRITE_RESET: write_reset(addr, a, int'(b));
         OP_LABEL: begin
           label = $sformatf("%s", op[111:0]);
           while (label.len() > 0 && (label[0] == 8'h00 || label[0] == " "))
@@ -1073,6 +1176,12 @@ module trig_tb;
       $display("FIGURE latency_cycles %0d", latency);
     if (fit_total > 0)
       $display("FIGURE fit_rate %0.4f", real'(fit_checked) / real'(fit_total));
+    if (partition_normal + partition_refused > 0) begin
+      $display("partition writes: %0d completed normally, %0d of them lost, %0d with apb_pslverr",
+               partition_normal, partition_lost, partition_refused);
+      $display("line memory writes: %0d completed normally, %0d of them lost, %0d with apb_pslverr",
+               line_normal, line_lost, line_refused);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
