@@ -143,18 +143,23 @@ module cfg_regs #(
   // ---------------------------------------------------------------------------
   // Access sequence
   // ---------------------------------------------------------------------------
-  // Reads of the line memories and partitions wait for their data: one clock
-  // for the capture at dout0, three for the partition's register stations.
+  // Reads of the line memories wait one clock for the capture at dout0.
+  // Every access sent to the partitions waits three, the time a read takes
+  // through their register stations, so that a write has landed in the
+  // partition before the acknowledge rises and a reset in between refuses
+  // the access instead of losing the write.
   logic       perform;
   logic       write_strobe;
-  logic       remote_read;
+  logic       to_part;
+  logic       remote;
   logic       finish;
   logic [1:0] wait_count;
 
   assign perform      = in_access & ~error;
   assign write_strobe = perform & cmd_write;
-  assign remote_read  = ~cmd_write & ~error & (sel_part | sel_line_a | sel_line_b);
-  assign finish       = (in_access & ~remote_read) | (in_wait & (wait_count == 2'd0));
+  assign to_part      = sel_part | (cmd_write & sel_ctrl);
+  assign remote       = ~error & (to_part | (~cmd_write & (sel_line_a | sel_line_b)));
+  assign finish       = (in_access & ~remote) | (in_wait & (wait_count == 2'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,9 +170,9 @@ module cfg_regs #(
       clk_up     <= 1'b0;
     end else begin
       in_access <= capture;
-      in_wait   <= (in_access & remote_read) | (in_wait & (wait_count != 2'd0));
+      in_wait   <= (in_access & remote) | (in_wait & (wait_count != 2'd0));
       if (in_access) begin
-        wait_count <= sel_part ? 2'd3 : 2'd1;
+        wait_count <= to_part ? 2'd3 : 2'd1;
       end else if (in_wait) begin
         wait_count <= wait_count - 2'd1;
       end
