@@ -28,18 +28,18 @@ name = "shift"
 sdc  = ["constraints/quad_fit/shift.sdc"]
 
 # ---------------------------------------------------------------------------
-# Port budgets derived from the top floorplan (specification, section 13.3)
+# Port budgets derived from the top floorplan (specification, section 13.6, Table 14)
 # ---------------------------------------------------------------------------
 
 [[timing.port]]
 name     = ["seg*"]
 modes    = ["func", "shift"]
-input_ns = [0.0, 5.3]
+input_ns = [0.0, 5.4]
 
 [[timing.port]]
 name      = ["cand*"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 7.5]
 
 [[timing.port]]
 name     = ["cfg_sel", "cfg_we", "cfg_addr*", "cfg_wdata*"]

@@ -36,15 +36,17 @@ set_load 0.015 [all_outputs]
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
-# The budgets come from the top floorplan and count from the mean clock
-# arrival at the registers (first cut, at ss_100C_1v60):
-#   seg       The receivers deliver 4.7 ns after clk at the top's west pins.
-#             The top's port buffers and hold buffers in the 14 um strip add
-#             0.6 ns, so the segments arrive at 5.3 ns.
-#   cand      Up to 1,100 um of buffered met3 and met4 to the receive
-#             registers and the line SRAM's addr1 pins in the spine, about
-#             2.5 ns, plus the SRAM's address setup and 1 ns of clock skew
-#             between partition and spine, so 4.0 ns are kept outside.
+# The budgets are those of the specification, section 13.6, Table 14. They
+# come from the top floorplan and count from the mean clock arrival at the
+# partition's registers (at ss_100C_1v60):
+#   seg       4.7 ns at the top's pins, plus the port's driver, a port buffer
+#             and 50.6 um of wire across the strip: 5.4 ns (latest arrival
+#             measured on the placed top 5.37 ns).
+#   cand      The longest runs, quadrant 2 to u_pair_a and quadrant 3 to
+#             u_pair_b, are up to 1,650 um with repeaters into the intercept
+#             difference that pair_fit forms ahead of its receive register:
+#             7.5 ns outside, which leaves the partition 11.792 - 7.5 - 0.35
+#             = 3.94 ns for its cand register's clock-to-output.
 #   cfg_*     The register station of the configuration bus sits beside the
 #             partition: 2.0 ns each way.
 #   rst_n     The clk-domain reset synchronizer is at the south end of the
@@ -60,11 +62,11 @@ set_load 0.015 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Segments
-set_input_delay  {*}$outside -max 5.3 [get_ports seg*]
+set_input_delay  {*}$outside -max 5.4 [get_ports seg*]
 set_input_delay  {*}$outside -min 0.0 [get_ports seg*]
 
 # Candidate
-set_output_delay {*}$outside -max 4.0 [get_ports cand*]
+set_output_delay {*}$outside -max 7.5 [get_ports cand*]
 set_output_delay {*}$outside -min 0.0 [get_ports cand*]
 
 # Configuration bus

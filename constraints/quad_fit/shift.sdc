@@ -44,11 +44,11 @@ set_load 0.015 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # Segments
-set_input_delay  {*}$outside -max 5.3 [get_ports seg*]
+set_input_delay  {*}$outside -max 5.4 [get_ports seg*]
 set_input_delay  {*}$outside -min 0.0 [get_ports seg*]
 
 # Candidate
-set_output_delay {*}$outside -max 4.0 [get_ports cand*]
+set_output_delay {*}$outside -max 7.5 [get_ports cand*]
 set_output_delay {*}$outside -min 0.0 [get_ports cand*]
 
 # Configuration bus
