@@ -94,6 +94,39 @@ reason = "scan flops are swapped in after synthesis and the top's own chains are
 # Power sources: the ring on the south and west edges, where the supply pads are
 # ---------------------------------------------------------------------------
 
+# The chip joins each ring net every 200 um along the south side (met5) and
+# the west side (met4), from 100 um off the southwest corner. Ring centers:
+# VGND 6.0 um and VPWR 13.0 um inside the die edge.
+[power]
+sources.VPWR = [
+  ["met5", 100.0, 13.0], ["met5", 300.0, 13.0], ["met5", 500.0, 13.0], ["met5", 700.0, 13.0],
+  ["met5", 900.0, 13.0], ["met5", 1100.0, 13.0], ["met5", 1300.0, 13.0], ["met5", 1500.0, 13.0],
+  ["met5", 1700.0, 13.0], ["met5", 1900.0, 13.0], ["met5", 2100.0, 13.0], ["met5", 2300.0, 13.0],
+  ["met5", 2500.0, 13.0], ["met5", 2700.0, 13.0], ["met5", 2900.0, 13.0], ["met5", 3100.0, 13.0],
+  ["met5", 3300.0, 13.0], ["met5", 3500.0, 13.0], ["met5", 3700.0, 13.0], ["met5", 3900.0, 13.0],
+  ["met5", 4100.0, 13.0], ["met5", 4300.0, 13.0], ["met5", 4500.0, 13.0], ["met5", 4700.0, 13.0],
+  ["met5", 4900.0, 13.0], ["met5", 5100.0, 13.0], ["met5", 5300.0, 13.0], ["met5", 5500.0, 13.0],
+  ["met5", 5700.0, 13.0], ["met4", 13.0, 100.0], ["met4", 13.0, 300.0], ["met4", 13.0, 500.0],
+  ["met4", 13.0, 700.0], ["met4", 13.0, 900.0], ["met4", 13.0, 1100.0], ["met4", 13.0, 1300.0],
+  ["met4", 13.0, 1500.0], ["met4", 13.0, 1700.0], ["met4", 13.0, 1900.0], ["met4", 13.0, 2100.0],
+  ["met4", 13.0, 2300.0], ["met4", 13.0, 2500.0], ["met4", 13.0, 2700.0], ["met4", 13.0, 2900.0],
+  ["met4", 13.0, 3100.0], ["met4", 13.0, 3300.0], ["met4", 13.0, 3500.0]
+]
+sources.VGND = [
+  ["met5", 100.0, 6.0], ["met5", 300.0, 6.0], ["met5", 500.0, 6.0], ["met5", 700.0, 6.0],
+  ["met5", 900.0, 6.0], ["met5", 1100.0, 6.0], ["met5", 1300.0, 6.0], ["met5", 1500.0, 6.0],
+  ["met5", 1700.0, 6.0], ["met5", 1900.0, 6.0], ["met5", 2100.0, 6.0], ["met5", 2300.0, 6.0],
+  ["met5", 2500.0, 6.0], ["met5", 2700.0, 6.0], ["met5", 2900.0, 6.0], ["met5", 3100.0, 6.0],
+  ["met5", 3300.0, 6.0], ["met5", 3500.0, 6.0], ["met5", 3700.0, 6.0], ["met5", 3900.0, 6.0],
+  ["met5", 4100.0, 6.0], ["met5", 4300.0, 6.0], ["met5", 4500.0, 6.0], ["met5", 4700.0, 6.0],
+  ["met5", 4900.0, 6.0], ["met5", 5100.0, 6.0], ["met5", 5300.0, 6.0], ["met5", 5500.0, 6.0],
+  ["met5", 5700.0, 6.0], ["met4", 6.0, 100.0], ["met4", 6.0, 300.0], ["met4", 6.0, 500.0],
+  ["met4", 6.0, 700.0], ["met4", 6.0, 900.0], ["met4", 6.0, 1100.0], ["met4", 6.0, 1300.0],
+  ["met4", 6.0, 1500.0], ["met4", 6.0, 1700.0], ["met4", 6.0, 1900.0], ["met4", 6.0, 2100.0],
+  ["met4", 6.0, 2300.0], ["met4", 6.0, 2500.0], ["met4", 6.0, 2700.0], ["met4", 6.0, 2900.0],
+  ["met4", 6.0, 3100.0], ["met4", 6.0, 3300.0], ["met4", 6.0, 3500.0]
+]
+
 # ---------------------------------------------------------------------------
 # Unread inputs
 # ---------------------------------------------------------------------------
