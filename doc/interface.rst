@@ -92,7 +92,10 @@ both 1, the addressed register is written at edge ``k + 1``. With ``cfg_sel`` 1 
 ``cfg_we`` 0, ``cfg_rdata`` loads the addressed register, zero-extended, at edge ``k + 1``
 and holds it until the next read. An unmapped address reads 0, and a write to it is ignored.
 The partition writes whatever it is sent, since the top refuses writes while ``run`` is 1.
-Table 4 gives the partition's registers.
+A crossing sampled at edge ``k + 1`` or later uses the written value, and crossings already
+in flight can use either value at each stage. ``rst_n`` clears RUN and the valid bits of
+the pipeline, so the valid bit of ``cand`` is 0, and the other fields of ``cand`` are not
+reset. Table 4 gives the partition's registers.
 
 ==============  =========  ======  ========  =====================================================
 ``cfg_addr``    Name       Bits    Reset     Content
@@ -116,7 +119,8 @@ unmapped address and writes to it, or to a read-only register, complete with
 ``apb_pslverr`` and change nothing, and a read with an error returns 0. Table 5 gives the
 map. Registers marked "run 0" are written only while ``run`` is 0. A write to them while
 ``run`` is 1 completes with ``apb_pslverr`` and changes nothing. Reads are allowed at any
-time.
+time. Bits outside a register's field read as 0 and are ignored on write, and ``L1_DELAY``
+refuses a value outside 1 .. 511.
 
 ===================  ===========  ======  ======  =========  ==================================
 Address              Name         Bits    Access  Reset      Content
@@ -160,12 +164,14 @@ master that holds its transfer across the release of ``presetn`` is served. When
 it loads the address, data and direction into its crossing registers and raises the request
 at once. Otherwise it does so at the first pclk edge at which the previous acknowledge has
 fallen. The clk side captures the crossing registers, performs the access and raises its
-acknowledge. At the pclk edge after the synchronized acknowledge is seen, ``apb_pready``
-rises for one pclk cycle with ``apb_prdata`` and ``apb_pslverr``, and the request falls.
+acknowledge once the access has taken effect. At the pclk edge after the synchronized
+acknowledge is seen, ``apb_pready`` rises for one pclk cycle with ``apb_prdata`` and
+``apb_pslverr``, and the request falls.
 ``apb_prdata`` is 0 whenever ``apb_pready`` is 0 or the access is a write.
 
-An access takes six to nine pclk cycles, depending on the phase of the two clocks and on the
-target. The master must hold ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable until
+An access takes six to nine pclk cycles, counted from the setup phase to the cycle with
+``apb_pready`` 1, both included, depending on the phase of the two clocks and on the target.
+The master must hold ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable until
 ``apb_pready`` is 1, as the protocol requires.
 
 5.2 Requests that meet on one resource
@@ -196,8 +202,9 @@ CTRL write while segments carry valid hits               allowed; crossings in f
 
 Table 7 gives what an access sees when it meets a reset of either domain. The clk domain
 counts as in reset, for the pclk side, from at most three pclk edges after ``rst_n`` falls
-until three pclk edges after the clk side has left reset (three clk edges after ``rst_n``
-rises). This state depends on ``rst_n`` alone, so ``presetn`` does not clear it.
+until three pclk edges after edge ``E3`` of the specification, section 8.2 (the third clk
+edge after ``rst_n`` rises). Accesses are served normally from then on. This state depends
+on ``rst_n`` alone, so ``presetn`` does not clear it.
 
 =========================================  =======================================================
 Case                                       Outcome
@@ -206,11 +213,14 @@ setup phase while the clk domain is in     ``apb_pready`` and ``apb_pslverr`` ar
 reset                                      access cycle; nothing is written
 ``rst_n`` falls during an access           the access completes with ``apb_pslverr`` within five
                                            pclk cycles of the fall, or normally if the
-                                           acknowledge was already on its way; a write may or
-                                           may not have been performed
+                                           acknowledge was already on its way. A write that
+                                           completes normally has been performed, and one that
+                                           completes with ``apb_pslverr`` may or may not have
+                                           been
 ``presetn`` falls during an access         ``apb_pready`` stays 0 and the access is abandoned; a
                                            write is performed whole or not at all
-both resets together                       both sides restart from idle; nothing is written
+both resets together                       both sides restart from idle, and a write is
+                                           performed whole or not at all
 first access after either reset ends       served normally, or with ``apb_pslverr`` while the
                                            clk domain is still seen in reset
 =========================================  =======================================================

@@ -313,7 +313,7 @@ A tie between the two sides of the compare is not a cosmic, so a track from the 
 keeps its veto bit clear when both fits are equally good. A pair whose intercepts lie more
 than 255 LSB apart is not back to back and is never compared. Note that a back-to-back pair
 of straight tracks through the beamline is itself a straight line through the chamber and is
-flagged, while a pair with measurable curvature is not.
+flagged unless the two fits tie, while a pair with measurable curvature is not.
 
 6 Z histogram (z_hist)
 ======================
@@ -413,8 +413,9 @@ configuration bus, the ``run`` bit of each partition.
 
 While ``run`` is 0 the partitions' candidates are invalid, the line memories' datapath port
 is disabled, and the veto word is 0. ``run`` should be changed only while the segment inputs
-carry no valid segment. For crossings in flight when ``run`` changes, a pair or the veto word
-can show either its computed value or the idle value.
+carry no valid segment. For crossings in flight when ``run`` changes, each quadrant's candidate
+is computed or invalid, its record is computed or 0, and the veto word is computed from
+those candidates or is 0.
 
 10 Resets and clock-domain crossing
 ===================================
@@ -453,7 +454,10 @@ registers that have no reset and are loaded only while the handshake is idle, so
 ``presetn`` that meets an access can neither tear the word that the clk side captures nor
 change it while it is in use. A write that meets ``presetn`` is therefore performed whole or
 not at all. The clk side performs the access once per rising request and holds its read
-data and error flag stable while its acknowledge is high.
+data and error flag stable while its acknowledge is high. It raises the acknowledge only
+once the access has taken effect. An access sent to the partitions, a write to ``CTRL``
+among them, therefore waits three clocks for their register stations, as a partition read
+waits for its data.
 
 The state of each reset is synchronized into the other domain. While the pclk side sees the
 clk domain in reset, an access completes in its first access cycle with ``apb_pslverr``, and
@@ -597,10 +601,10 @@ Bus corridor               200 um of the spine next to the column, free of macro
                            candidate, configuration and scan buses run north and south
 Line memories              R0 at x = 1,946.72, ``u_pair_a`` at y = 1,907.90 beside ``u_quad1``
                            and ``u_pair_b`` at y = 1,038.50 beside ``u_quad2``
-Pair units                 boxes 1,100 um wide from x = 1,946.72 on the ``dout1`` side of their
-                           line memory, ``u_pair_b`` between the two memories' keep-outs
-                           (y = 1,481 to 1,863) and ``u_pair_a`` as tall above memory A
-                           (y = 2,350 to 2,732)
+Pair units                 ``u_pair_b`` over 920 x 990 um east of memory B's keep-out, up to
+                           memory A's (x = 2,471.50 to 3,391.50, y = 872.90 to 1,862.90), and
+                           ``u_pair_a`` over 1,100 x 760 um above memory A's keep-out
+                           (x = 1,946.72 to 3,046.72, y = 2,350.40 to 3,110.40)
 Z histogram                x = 2,471.5 to 2,871.5 and y = 1,907.90 to 2,305.40, between the
                            pair boxes east of memory A's keep-out
 ``veto_form``              x = 3,292.5 to 3,442.5 and y = 2,124.32 to 2,374.32, under the veto
@@ -633,8 +637,8 @@ Global placement is driven by wire length at a target density of 0.40. It string
 unit's pipeline between anchors millimetres apart (candidate pins, line memory, record
 strip, veto corner), so the flow then moves each unit into its box. The cells keep the
 placer's order and are spread evenly over the box, in strips of ten rows that each hold an
-equal share of the unit's cell area. The boxes hold 0.42 mm2 each, of which the unit's cells
-take about a quarter before repair. The z histogram, which reads the pair units' receive
+equal share of the unit's cell area. The boxes hold about 0.85 mm2 each, of which the unit's
+cells take about an eighth before repair. The z histogram, which reads the pair units' receive
 registers directly, is spread the same way over 400 x 398 um east of line memory A's
 keep-out, and ``veto_form`` over 150 x 250 um under the veto pins. Every register loaded
 straight from a memory's ``dout`` pin is placed just outside the keep-out at that pin, and
@@ -748,7 +752,8 @@ Both levels use the nets ``VPWR`` and ``VGND``, and the memories' ``vccd1`` and 
 join them. The partition has met1 rails and met4 straps, which are its supply pins. The top
 has a ring around the L core, met4 straps in its own area and met5 straps over everything,
 which join the partitions and memories at their met4. The top is fed at its ring on the south
-and west edges, where the chip's supply pads are.
+and west edges, where the chip's supply pads are. The drop analysis takes a feed point on
+each ring net every 200 um along those two sides.
 
 The 3% static drop is shared as 1.0% in the partition and 2.0% at the top, because the drops
 add. Each memory is counted at 5 mW. The top's drop analysis loads each ``quad_fit``
