@@ -529,10 +529,15 @@ def raw_edge_track(low):
     return words
 
 
-def find_cosmic(case, rng, pair):
-    """Straight track off the beamline through quadrants pair and pair + 2, flagged."""
+def find_cosmic(case, rng, pair, side=None):
+    """Straight track off the beamline through quadrants pair and pair + 2, flagged.
+
+    theta points into quadrant side (pair unless given), whose line offsets
+    about the intercept are then all negative.
+    """
+    side = pair if side is None else side
     for _ in range(2000):
-        theta = 90 * pair + rng.uniform(15, 75)
+        theta = 90 * side + rng.uniform(15, 75)
         impact = rng.uniform(0.03, 0.4)
         try:
             tracks = straight_words(theta, impact, case.pcfg, [30] * 6, [34] * 6, 0, z0=None)
@@ -818,6 +823,20 @@ def build_directed():
         directed(f"back2back {name}", tracks,
                  lambda o, p=pair: needs(not o["veto"] >> p & 1 and o["veto"] >> (6 + p) & 1,
                                          "back-to-back pair flagged"))
+
+    # The same cosmics pointing into side B put every line offset of quadrants 2 and 3
+    # below zero, so that the sign bits of their offsets reach the compare. They draw
+    # from their own seed to leave the later cases as they were.
+    reverse_rng = random.Random(2012)
+    for pair in (0, 1):
+        name = "ab"[pair]
+        tracks, params = find_cosmic(case, reverse_rng, pair, side=pair + 2)
+        notes.append((f"cosmic pair {pair} into side B: theta {params[0]:.2f} deg, "
+                      f"impact {params[1]:.3f}", 0))
+        directed(f"cosmic {name} to q{pair + 2}", tracks,
+                 lambda o, p=pair: needs(o["veto"] >> p & 1
+                                         and all(d < 0 for d in o["cands"][p + 2]["d"]),
+                                         "cosmic into side B not flagged"))
 
     # time asymmetry and background flag
     late = tm.track_from_beamline(2, 220, 0.01, drift=[150] * 6, cfg=cfg[2])
