@@ -14,10 +14,30 @@ top level (run T12-ECO9B: the four partitions in the west column, the record SRA
 facing pairs at the east edge, the L with its notch at the northeast) is in
 `runs/trig_top_routed.png`.*
 
-The design is not signed off. Every check of both levels passes in sign-off but the
-partition's size, which leaves the top's levels check open. Of the project's own checks,
-only the clock report's limit on skew within a port group fails (below); flat timing of
-both levels passes.
+The design is not signed off, and its present RTL and partition budgets have not been laid
+out to the end. Three changes came after the runs whose figures the table gives (R21 and
+T12-ECO9B):
+
+- `cfg_regs` acknowledges an access sent to the partitions only once the partition has
+  taken it, three clocks later than before, as a partition read waits (commit a4bc29b, an
+  RTL change after freeze). A `rst_n` fall in those clocks had lost partition writes that
+  completed normally, which the bench's `reset_part` run shows on the earlier RTL.
+- The partition's budgets are the specification's: segments in at 5.4 ns and the candidate
+  out at 7.5 ns, where both modes and sign-off had 5.3 and 4.0 ns (commit 5e47aea).
+- The top's IR-drop analysis is fed only from the ring's south and west sides, every
+  200 um, where it was fed at every met5 pin shape (commit c1bb7c4).
+
+The partition's rebuild with the new budgets (R23) gives R18's and R21's figures after the
+tree (+0.255 ns at ss, hold +0.101 ns at ff), since the new budgets leave the segment and
+candidate paths more than 1.8 ns of slack there, so no repair sees them. Its routing and
+repair rounds, its sign-off, the top's rebuild from synthesis on the new RTL, the top's
+sign-off with the new feed points, flat timing and the checks on the final netlists are
+still to run.
+
+In R21 and T12-ECO9B every check of both levels passes in sign-off but the partition's
+size, which leaves the top's levels check open. Of the project's own checks, only the
+clock report's limit on skew within a port group fails (below), and flat timing of both
+levels passes.
 
 ## Targets and results
 
@@ -34,7 +54,7 @@ reference).
 |---|---|---|---|
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
-| partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.051 ns at ss, hold +0.063 ns at ff, in func and shift (met) | R21, 69bae27 |
+| partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.051 ns at ss, hold +0.063 ns at ff, in func and shift (met), with the former budgets (segments 5.4 ns and candidate 7.5 ns not yet signed off) | R21, 69bae27 |
 | top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
 | top level, after the tree | setup met at ss, hold met at ff | +0.279 ns at ss; hold -0.077 ns at ff on one endpoint, mended by the repair rounds (flow's reading; T11: +0.107 and +0.100 ns) (hold not met at this stage) | T12, 0aa9acf |
 | top level, global route | no overflow | no overflow | T12, 0aa9acf |
@@ -52,9 +72,9 @@ reference).
 | partition utilization | 50% | 51.6% after placement | R18 |
 | top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10, T11 |
 | channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10, T11 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (top 0.45%) | R21, T12-ECO9B |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | M03, 471cbc4 |
-| coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M03, 471cbc4 |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (top 0.45%, fed at every met5 pin shape; fed from the south and west ring only, not yet run) | R21, T12-ECO9B |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (twelve bench runs; a new mutant in `qf_line` survived until two directed cosmics were added) | M04, 37f52c2 |
+| coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M04, 37f52c2 |
 
 ## What is closed and what is open
 
@@ -66,9 +86,12 @@ Closed:
   (`SELFTEST_FLIP_SIGN=1`).
 - RTL of every unit at full size, matching the model bit for bit. RTL freeze is declared at
   commit 56d8958 (specification, section 1): a later RTL change needs a reason from a
-  report, a review finding or a failing test.
+  report, a review finding or a failing test. The one such change, in `cfg_regs` (commit
+  a4bc29b), answers the bench's `reset_part` run, which failed on the RTL before it.
 - Top-level testbench, written from the specification, every run passing on the RTL with
   fit_rate 1.0 and latency 19 clocks; mutants (27 of 30, 18 of 20) and coverage in CI.
+  The `reset_part` run sweeps a `rst_n` pulse over every clk cycle of partition and line
+  memory writes and reads each word back.
 - Both levels placed within the target on their floorplans (partition R10 -0.094 ns, top
   T10 +0.293 ns), the floorplan check passing on both (T10: 45.1% of the L core, 40.8 um
   channels, record SRAMs in facing pairs) and failing on its bad inputs.
@@ -178,16 +201,19 @@ Open:
   against the mean of all registers, passes at 0.339 ns).
 - `make signoff` has not been run end to end: the partition's flow from synthesis (its
   detailed route alone took 2 h 7 min in R18, its seven rounds about 3 h in R21), the top's
-  (3 h 25 min) and both sign-offs take longer than one session of the machine; each of its
-  parts ran on its own. A run from a clean clone of commit 6e5b305 in a build folder of its
-  own was started and had reached the partition's detailed route when this was written;
-  its stages keep their stamps, so a later run resumes after the last finished stage. The
-  clone was moved to commit 8dae3be during the partition's rounds (the partition's inputs
-  are the same in both), so that the top's stages get the three closing passes. Its
-  partition tree stage gave R18's figures exactly (+0.255 ns at ss, hold +0.101 ns at ff),
-  and its extraction before round 1 R21's (-4.669 ns at ss).
-- Weaknesses found: the notch outputs' extra hold in the closing passes (0.30 ns) is a
-  figure read from T12-ECO9's flat run (the flat reference 0.29 ns later at ff than the
+  (3 h 25 min) and both sign-offs take longer than one session of the machine, and each of
+  its parts ran on its own. A run from a clean clone of commit 6e5b305 in a build folder
+  of its own gave R18's tree stage (+0.255 ns at ss, hold +0.101 ns at ff) and R21's
+  extractions before rounds 1 and 2 (-4.669 and -3.513 ns at ss) exactly, and ended with
+  the session after round 2. Its build folder was not kept. R23 runs the same stages in
+  the project's build folder, and each stage keeps its stamp, so a later run resumes after
+  the last finished one.
+- Weaknesses found: the partition's views are written from the functional SDC, whose
+  driving cell on the clock port `write_timing_model` counts into every arc (25 ps on
+  another kit by the sign-off tool's notes, not measured here), so the top's own timing
+  can read hold into the partitions better than flat timing, which reads the netlists,
+  does; the notch outputs' extra hold in the closing passes (0.30 ns) is a figure read
+  from T12-ECO9's flat run (the flat reference 0.29 ns later at ff than the
   top's), not derived by the flow, so a top with other partition clock arrivals needs it
   measured again; the closing repair's pin lookup and size search repeat the shapes of
   `flow/common/eco_antenna.tcl`, and its pass calls those of `eco_rounds.sh`, since the
