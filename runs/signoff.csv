@@ -1,5 +1,5 @@
 name,figure,value
-quad_fit,bench_cycles,28012
+quad_fit,bench_cycles,29050
 quad_fit,bench_fit_rate,1
 quad_fit,bench_latency_cycles,19
 quad_fit,cell_area_um2,719489
@@ -9,7 +9,7 @@ quad_fit,excepted_endpoints,0
 quad_fit,exceptions,2
 quad_fit,hold_slack_ns,0.063029
 quad_fit,period_ns,11.792
-quad_fit,power_mw,38.335
+quad_fit,power_mw,38.1485
 quad_fit,setup_slack_ns,0.050858
 quad_fit,synth_cells,109551
 quad_fit,timed_endpoints,24632

@@ -6,17 +6,16 @@ feed a top level (`trig_top`) that pairs opposite quadrants, fits a straight lin
 chamber, histograms the z origin, forms a 16-bit veto word every clock and keeps a record of
 every crossing in four SRAMs for readout on a Level-1 accept. Configuration is over APB.
 
-![quad_fit routed, run R21](runs/quad_fit_routed.png)
+![quad_fit routed, run R23](runs/quad_fit_routed.png)
 
-*`quad_fit` after detailed routing and seven repair rounds on met1 to met4 (run R21): 1,656 x 830 um,
+*`quad_fit` after detailed routing and seven repair rounds on met1 to met4 (run R23): 1,656 x 830 um,
 segments enter on the west edge, candidate and configuration leave on the east. The routed
 top level (run T12-ECO9B: the four partitions in the west column, the record SRAMs in two
 facing pairs at the east edge, the L with its notch at the northeast) is in
 `runs/trig_top_routed.png`.*
 
-The design is not signed off, and its present RTL and partition budgets have not been laid
-out to the end. Three changes came after the runs whose figures the table gives (R21 and
-T12-ECO9B):
+The design is not signed off, and the top has not been laid out on its present RTL. Three
+changes came after the top's last run, T12-ECO9B:
 
 - `cfg_regs` acknowledges an access sent to the partitions only once the partition has
   taken it, three clocks later than before, as a partition read waits (commit a4bc29b, an
@@ -27,14 +26,15 @@ T12-ECO9B):
 - The top's IR-drop analysis is fed only from the ring's south and west sides, every
   200 um, where it was fed at every met5 pin shape (commit c1bb7c4).
 
-The partition's rebuild with the new budgets (R23) gives R18's and R21's figures after the
-tree (+0.255 ns at ss, hold +0.101 ns at ff), since the new budgets leave the segment and
-candidate paths more than 1.8 ns of slack there, so no repair sees them. Its routing and
-repair rounds, its sign-off, the top's rebuild from synthesis on the new RTL, the top's
-sign-off with the new feed points, flat timing and the checks on the final netlists are
-still to run.
+The partition was rebuilt from synthesis with the new budgets (R23, `make final-quad_fit
+views-quad_fit`, 4 hours 11 minutes) and signed off. Every stage gave R21's figures, since
+the segment and candidate paths keep more than 1.5 ns of slack under the new budgets and no
+repair sees them. The top's rebuild from synthesis on the new RTL and R23's views (T13),
+its sign-off with the new feed points, flat timing and the checks on the final netlists are
+still to run, so the top's figures below are T12-ECO9B's, on the earlier RTL and on R21, which
+R23 reproduces figure for figure.
 
-In R21 and T12-ECO9B every check of both levels passes in sign-off but the partition's
+In R23 and T12-ECO9B every check of both levels passes in sign-off but the partition's
 size, which leaves the top's levels check open. Of the project's own checks, only the
 clock report's limit on skew within a port group fails (below), and flat timing of both
 levels passes.
@@ -43,9 +43,10 @@ levels passes.
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
-finished databases (partition: `runs/R21_signoff.txt`; top: `runs/T12-ECO9B_signoff_full.txt`,
-every check in one run, SIGNOFF OPEN with 29 passed and levels open). The partition's result is R21, rebuilt
-through its repair rounds with the flow of commit 69bae27. The top's is T12-ECO9B, rebuilt
+finished databases (partition: `runs/R23_signoff.txt`, SIGNOFF OPEN with 26 passed and
+size open; top: `runs/T12-ECO9B_signoff_full.txt`, every check in one run, SIGNOFF OPEN
+with 29 passed and levels open). The partition's result is R23, rebuilt from synthesis
+with the specification's budgets (commit 5e47aea). The top's is T12-ECO9B, rebuilt
 from synthesis on R21's views (T12, flow of commit 0aa9acf) and finished through the
 closing repair stage of commit 8dae3be (three passes, the notch outputs held for the flat
 reference).
@@ -54,17 +55,17 @@ reference).
 |---|---|---|---|
 | main clock, placed | WNS no worse than -0.59 ns at ss_100C_1v60 | partition -0.094 ns, TNS -0.34 ns | R10, 471cbc4 |
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
-| partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.051 ns at ss, hold +0.063 ns at ff, in func and shift (met), with the former budgets (segments 5.4 ns and candidate 7.5 ns not yet signed off) | R21, 69bae27 |
+| partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.051 ns at ss, hold +0.063 ns at ff, in func and shift, candidate outputs +1.500 ns at ss against 7.5 ns (met) | R23, 5e47aea |
 | top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
 | top level, after the tree | setup met at ss, hold met at ff | +0.279 ns at ss; hold -0.077 ns at ff on one endpoint, mended by the repair rounds (flow's reading; T11: +0.107 and +0.100 ns) (hold not met at this stage) | T12, 0aa9acf |
 | top level, global route | no overflow | no overflow | T12, 0aa9acf |
 | top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9B, 8dae3be |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R21); top: router 0, routing, LVS and DRC pass in sign-off (DRC with the partition and SRAMs as black boxes, density not checked) | R21, T12-ECO9B |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R23); top: router 0, routing, LVS and DRC pass in sign-off (DRC with the partition and SRAMs as black boxes, density not checked) | R23, T12-ECO9B |
 | flat timing (both final netlists, sign-off's parasitics) | met | met in func and shift at ss and ff: setup +0.009 ns at ss (the top's own path), boundary setup +1.047 ns into and +0.520 ns out of the partitions, hold +0.011 ns at ff (into the partitions; T12-ECO9 had -0.031 ns on 3 veto outputs) | T12-ECO9B with R21 |
-| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R21, T12-ECO9B |
-| antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R21, T12-ECO9B |
-| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T12 had 3 slew pins at 0.766 ns before its closing repair) | R21, T12-ECO9B |
-| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.339 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.34 to 1.11 ns at ss on T12-ECO9B with sign-off's parasitics) | R21, T12-ECO9B |
+| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R23, T12-ECO9B |
+| antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R23, T12-ECO9B |
+| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T12 had 3 slew pins at 0.766 ns before its closing repair) | R23, T12-ECO9B |
+| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.339 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.34 to 1.11 ns at ss on T12-ECO9B with sign-off's parasitics) | R23, T12-ECO9B |
 | segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T12-ECO9B and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9B |
 | throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T12-ECO9B and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9B |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
@@ -72,7 +73,7 @@ reference).
 | partition utilization | 50% | 51.6% after placement | R18 |
 | top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10, T11 |
 | channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10, T11 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (top 0.45%, fed at every met5 pin shape; fed from the south and west ring only, not yet run) | R21, T12-ECO9B |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (partition 0.013%, top 0.45%, fed at every met5 pin shape; fed from the south and west ring only, not yet run) | R23, T12-ECO9B |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (twelve bench runs; a new mutant in `qf_line` survived until two directed cosmics were added) | M04, 37f52c2 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M04, 37f52c2 |
 
@@ -177,6 +178,10 @@ Closed:
   round and a sizing round took the flow's setup from -0.071 to -0.025 ns (the two data
   paths left in `u_pair_b`, as in T11-ECO7) and port skew from 0.525 to 0.331 ns, hold
   +0.021 ns at ff.
+- R23, the partition rebuilt from synthesis with the specification's port budgets
+  (segments 5.4 ns, candidate 7.5 ns): every stage and the sign-off gave R21's figures
+  (`runs/R23_signoff.txt`, SIGNOFF OPEN, 26 passed, size open), the candidate outputs meet
+  the new budget with +1.500 ns at ss, and the scan shift through its 4 chains passes.
 
 Open:
 
@@ -189,7 +194,7 @@ Open:
   every mapping under 51,000 cells missed the clock by 8 ns or more at ss. Meeting the
   size would take further pipeline stages in the road, input and line units, which cost
   cells and latency.
-- Partition (R21): only size is open in sign-off. The project's clock report on its tree
+- Partition (R23, as R21): only size is open in sign-off. The project's clock report on its tree
   stage reads 0.323 ns of skew within the segment port group against its own 0.30 ns
   (sign-off's clocks check passes), so `make clock-report-quad_fit` fails.
 - Top (T12-ECO9B): in sign-off only levels is open, through the partition's size
@@ -205,9 +210,9 @@ Open:
   its parts ran on its own. A run from a clean clone of commit 6e5b305 in a build folder
   of its own gave R18's tree stage (+0.255 ns at ss, hold +0.101 ns at ff) and R21's
   extractions before rounds 1 and 2 (-4.669 and -3.513 ns at ss) exactly, and ended with
-  the session after round 2. Its build folder was not kept. R23 runs the same stages in
-  the project's build folder, and each stage keeps its stamp, so a later run resumes after
-  the last finished one.
+  the session after round 2. Its build folder was not kept. R23 then ran the partition's
+  part from synthesis in the project's build folder in 4 hours 11 minutes, and each stage
+  keeps its stamp, so a later run resumes after the last finished one.
 - Weaknesses found: the partition's views are written from the functional SDC, whose
   driving cell on the clock port `write_timing_model` counts into every arc (25 ps on
   another kit by the sign-off tool's notes, not measured here), so the top's own timing
