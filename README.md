@@ -29,8 +29,10 @@ changes came after the top's last run, T12-ECO9B:
 The partition was rebuilt from synthesis with the new budgets (R23, `make final-quad_fit
 views-quad_fit`, 4 hours 11 minutes) and signed off. Every stage gave R21's figures, since
 the segment and candidate paths keep more than 1.5 ns of slack under the new budgets and no
-repair sees them. The top's rebuild from synthesis on the new RTL and R23's views (T13),
-its sign-off with the new feed points, flat timing and the checks on the final netlists are
+repair sees them. The top's rebuild from synthesis on the new RTL and R23's views (T13)
+reached its repair rounds (tree +0.327 ns at ss and hold +0.079 ns at ff, no global-route
+overflow, 0 router violations) and ended with the session. Its rounds, closing stage and
+sign-off with the new feed points, flat timing and the checks on the final netlists are
 still to run, so the top's figures below are T12-ECO9B's, on the earlier RTL and on R21, which
 R23 reproduces figure for figure.
 
