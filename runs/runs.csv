@@ -69,4 +69,4 @@ R22,quad_fit,RTL (freeze 56d8958); fourteen mappings (study),synthesis only (ide
 T12-ECO9B,trig_top,T12 on R21 views,closing repair again with the notch outputs held for the flat reference (three passes) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (black boxes; density not checked),die 20.452 mm2 (core 20.059),14 hold buffers on veto outputs; 2 isolation buffers; 1 diode; 1 driver sized up,6e5b305 with TRIG_TOP_CLOSE_MODES = size 0 0,sign-off (runs/T12-ECO9B_signoff_full.txt): SIGNOFF OPEN; 29 passed; levels open (partition size); flat timing passes (hold +0.011 ns at ff)
 M04,trig_top,RTL of a4bc29b (partitions acknowledged after the stations),mutants and coverage,n/a,n/a,n/a,n/a,n/a,n/a,n/a,37f52c2,mutants 27 of 30 and 18 of 20 (survivor qf_line.sv:43 in u_quad2 caught once the directed run had cosmics pointing into quadrants 2 and 3); coverage trig_top lines 100% (676) branches 98.9% and quad_fit lines 100% branches 98.1%
 R23,quad_fit,RTL (freeze 56d8958) with the specification's port budgets (seg 5.4 ns; cand 7.5 ns),synthesis to finished GDS and views (make final-quad_fit views-quad_fit) with seven repair rounds,+0.051 (sign-off; ss),0.00,+0.063 (sign-off; ff),0 (global route),0 (router); DRC and LVS pass in sign-off,1346762,109551 synthesized; 106198 buffers and ties aside,5e47aea,sign-off (runs/R23_signoff.txt): SIGNOFF OPEN; 26 passed; size open; every stage gave R21's figures; cand output setup +1.500 ns at ss against 7.5 ns; scan shift passes; clock report seg group 0.323 ns
-T13,trig_top,RTL of a4bc29b (partitions acknowledged after the stations) on R23 views,synthesis to detailed route; repair rounds interrupted in round 1 by the end of the session,-0.910 (flow's extraction before round 1),-23.50,-0.095 (ff; flow's extraction before round 1),0 (global route),0 (router),L core 16.894 mm2,41622 synthesized; tree +0.327 ns ss and hold +0.079 ns ff after its repair,7f2cd58,not finished: closing stage; sign-off with the south and west feed points; flat timing and netlist checks not run
+T13,trig_top,RTL of a4bc29b (partitions acknowledged after the stations) on R23 views,synthesis to detailed route and repair round 1; interrupted in round 2 by the end of the session,-0.402 (flow's extraction before round 2; -0.910 before round 1),-2.72,+0.052 (ff; flow's extraction before round 2),0 (global route),0 (router),L core 16.894 mm2,41622 synthesized; tree +0.327 ns ss and hold +0.079 ns ff after its repair,7f2cd58,not finished: closing stage; sign-off with the south and west feed points; flat timing and netlist checks not run
