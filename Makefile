@@ -110,6 +110,34 @@ flat-timing: kit-views
 	done; \
 	exit $$status
 
+# Hold slack at each partition input in func at ff, flat and in the top's
+# sign-off (PIN_HOLD_SIGNOFF, the sta.tsv of signoff run), side by side.
+# The flat run's own verdict is in its log; this target reports the offset
+# of the partitions' views, and fails only when a figure cannot be read.
+PIN_HOLD_SIGNOFF ?= $(FLAT_TOP_OUT)/timing/func/ff_n40C_1v95/sta.tsv
+
+.PHONY: flat-pin-hold flat-pin-hold-selftest
+flat-pin-hold: kit-views
+	mkdir -p $(FLAT_DIR)/pins
+	rm -f $(FLAT_DIR)/pins/func_ff_n40C_1v95.pins
+	-env MODE=func CORNER=ff_n40C_1v95 \
+	  TOP_NETLIST=$(FLAT_TOP_OUT)/layout/final.v TOP_SPEF=$(FLAT_TOP_OUT)/parasitics/ff_n40C_1v95.spef \
+	  PARTITION_NETLIST=$(FLAT_PARTITION_OUT)/layout/final.v \
+	  PARTITION_SPEF=$(FLAT_PARTITION_OUT)/parasitics/ff_n40C_1v95.spef \
+	  SRAM_LIBS="$(FLAT_SRAM_LIBS)" REPORT=$(FLAT_DIR)/pins/func_ff_n40C_1v95.rpt \
+	  PIN_REPORT=$(FLAT_DIR)/pins/func_ff_n40C_1v95.pins \
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_DIR)/pins/func_ff_n40C_1v95.log 2>&1
+	$(PYTHON) scripts/pin_hold_offsets.py --flat $(FLAT_DIR)/pins/func_ff_n40C_1v95.pins --signoff $(PIN_HOLD_SIGNOFF)
+
+# The comparison must fail on a pin report with a line it cannot read
+flat-pin-hold-selftest:
+	mkdir -p $(FLAT_DIR)/selftest
+	printf 'u_quad0/cfg_we 0.100\nu_quad0/cfg_sel slack\n' > $(FLAT_DIR)/selftest/bad.pins
+	printf 'slack\tmin\thold\t0\t0.2\tu_quad0/cfg_we\tx\n' > $(FLAT_DIR)/selftest/sta.tsv
+	! $(PYTHON) scripts/pin_hold_offsets.py --flat $(FLAT_DIR)/selftest/bad.pins --signoff $(FLAT_DIR)/selftest/sta.tsv
+	printf 'u_quad0/cfg_we 0.100\n' > $(FLAT_DIR)/selftest/good.pins
+	$(PYTHON) scripts/pin_hold_offsets.py --flat $(FLAT_DIR)/selftest/good.pins --signoff $(FLAT_DIR)/selftest/sta.tsv
+
 # The same run must fail on a partition without parasitics
 .PHONY: flat-timing-selftest
 flat-timing-selftest: kit-views

@@ -124,6 +124,16 @@ foreach {name pins} [list out $outputs in $inputs] {
 }
 close $report
 
+# Hold slack at each partition input, when PIN_REPORT names a file: make
+# flat-pin-hold sets it beside the top's sign-off figure for the same pin
+if {[info exists ::env(PIN_REPORT)] && $::env(PIN_REPORT) ne ""} {
+  set pin_report [open $::env(PIN_REPORT) w]
+  foreach pin $inputs {
+    puts $pin_report "[get_full_name $pin] [slack_of [find_timing_paths -path_delay min -through $pin -group_path_count 1]]"
+  }
+  close $pin_report
+}
+
 # ---------------------------------------------------------------------------
 # Paths
 # ---------------------------------------------------------------------------

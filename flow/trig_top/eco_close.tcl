@@ -131,9 +131,10 @@ proc eco_close_isolate {report reach_um buffer_name diode_name} {
 # next size of the driving cell. The sizing repair of the rounds does not
 # judge slew: after T12's seven rounds u_pair_b/_27516_, a nor2_1, drove
 # 26 fF at 0.766 ns against the SDC's 0.75 ns (sign-off of T12; the load
-# o21ai_4 had been sized up by a round). A driver that is a port, a macro
-# or the largest of its family is reported and left as it is. A second pass
-# mends what the first pass's repair brings.
+# o21ai_4 had been sized up by a round). A driver that is a port or a macro
+# is reported and left as it is, and a net whose driver is the largest of
+# its family is split (eco_close_split, below). A second pass mends what
+# the first pass's repair brings.
 proc eco_close_next_size {inst} {
   set master [$inst getMaster]
   if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} { return "" }
@@ -167,7 +168,7 @@ proc eco_close_slew_sizes {} {
     set inst [$driver getInst]
     set larger [eco_close_next_size $inst]
     if {$larger eq ""} {
-      puts "eco: slew or capacitance miss on $name: [[$inst getMaster] getName] has no larger size, left as it is"
+      eco_close_split [sta::sta_to_db_net $net] $::env(ECO_CLOSE_SPLIT_BUFFER)
       continue
     }
     puts "eco: slew or capacitance miss on $name: [$inst getName] [[$inst getMaster] getName] -> [$larger getName]"
@@ -175,6 +176,85 @@ proc eco_close_slew_sizes {} {
     incr sized
   }
   puts "eco: $sized drivers of slew or capacitance misses sized up"
+}
+
+# A net whose driver has no larger size is split halfway along: the sinks
+# (diodes too) farther from the driver than half the distance to the
+# farthest one move to a new buffer (ECO_CLOSE_SPLIT_BUFFER) placed at that
+# halfway point, so that each half carries about half the wire's resistance
+# and capacitance. On T13, net10675 ran from wire10676, a buf_16 repeater,
+# about 900 um to u_pair_a/u_line/u_macro/addr0[5], with 53 antenna diodes
+# (195 fF and 2.3 kOhm of wire segments in sign-off's extraction at ss):
+# 0.789 ns at the pin at ss against the SDC's 0.75 ns.
+proc eco_close_split {net buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 793 "no buffer cell $buffer_name"
+  }
+  set driver [$net getFirstOutput]
+  lassign [eco_close_pin_xy $driver] dx dy
+  set sinks {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [eco_close_pin_xy $iterm] sx sy
+    set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+    lappend sinks [list $iterm $distance]
+    if {$distance > $reach} {
+      set reach $distance
+      set fx $sx
+      set fy $sy
+    }
+  }
+  if {$reach == 0} {
+    puts "eco: slew or capacitance miss on [$net getName]: no sink away from the driver, left as it is"
+    return
+  }
+  set count 0
+  while {[$block findInst eco_split_$count] ne "NULL" || [$block findNet eco_split_${count}_far] ne "NULL"} {
+    incr count
+  }
+  set buffer [odb::dbInst_create $block $master eco_split_$count]
+  set far_net [odb::dbNet_create $block eco_split_${count}_far]
+  if {$buffer eq "NULL" || $far_net eq "NULL"} {
+    utl::error FLW 794 "buffer eco_split_$count could not be created"
+  }
+  $buffer setLocation [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}]
+  $buffer setPlacementStatus PLACED
+  set moved 0
+  foreach sink $sinks {
+    if {[lindex $sink 1] * 2 <= $reach} continue
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $far_net
+    incr moved
+  }
+  eco_close_connect_buffer $buffer $net $far_net
+  puts [format "eco: slew or capacitance miss on %s: %s has no larger size; %d of %d sinks beyond %.0f um moved to buffer %s" \
+          [$net getName] [[$driver getInst] getName] $moved [llength $sinks] \
+          [expr {[ord::dbu_to_microns $reach] / 2.0}] [$buffer getName]]
+}
+
+# A pin's location: the middle of its shapes, or else its cell's origin
+proc eco_close_pin_xy {iterm} {
+  set xy [$iterm getAvgXY]
+  if {[lindex $xy 0]} {
+    return [lrange $xy 1 2]
+  }
+  return [[$iterm getInst] getLocation]
+}
+
+# A new buffer's signal input on net in, its output on net out
+proc eco_close_connect_buffer {buffer in out} {
+  foreach mterm [[$buffer getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$buffer findITerm [$mterm getName]] connect $in
+    } else {
+      [$buffer findITerm [$mterm getName]] connect $out
+    }
+  }
 }
 
 source $::env(COMMON_TCL_DIR)/eco_slew.tcl
@@ -200,3 +280,90 @@ set ::env(ECO_ANTENNA_REPORT) $filtered
 # the SDC as written.
 set_output_delay {*}$clk_outside -min [expr {-$::env(ECO_CLOSE_NOTCH_HOLD)}] $notch_outputs
 puts "eco: notch outputs repaired for hold $::env(ECO_CLOSE_NOTCH_HOLD) ns beyond the SDC's min output delay"
+
+# Partition inputs: hold against flat timing
+# The top times the partitions by their Liberty views, and at ff those views
+# read hold at the configuration inputs up to 0.105 ns better than flat
+# timing of both netlists does (T13: u_quad2/cfg_we +0.092 ns in the top's
+# sign-off, -0.004 ns flat; at every cfg_* pin of the four partitions the
+# view reads 0.073 to 0.105 ns better, at rst_n 0.091 to 0.096, while at the
+# seg and scan_in pins it reads 0.21 to 0.30 ns worse). So each partition
+# input whose name begins with one of ECO_CLOSE_PARTITION_HOLD_PINS (a
+# comma-separated list) and whose
+# hold slack over the loaded corners is below ECO_CLOSE_PARTITION_HOLD gets
+# a delay cell (ECO_CLOSE_DELAY_CELL) in front of it, placed
+# ECO_CLOSE_DELAY_OFFSET um outside the partition's nearest edge. These are
+# configuration paths with about 10.5 ns of setup slack at ss. A pass that
+# finds the slack above the figure adds nothing.
+proc eco_close_partition_hold {threshold prefixes cell_name offset_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 795 "no delay cell $cell_name"
+  }
+  set offset [ord::microns_to_dbu $offset_um]
+  set low {}
+  set unread 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins [$inst getName]/*] {
+      if {[get_property $pin direction] ne "input"} continue
+      set name [get_full_name $pin]
+      set port [string range $name [expr {[string last / $name] + 1}] end]
+      set listed 0
+      foreach prefix [split $prefixes ,] {
+        if {[string first $prefix $port] == 0} { set listed 1 }
+      }
+      if {!$listed} continue
+      # An input that the partition does not read (cfg_wdata[16] to [31]:
+      # no partition register is wider than 16 bits) ends no path
+      set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+      if {![llength $paths]} {
+        incr unread
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack < $threshold} {
+        lappend low [list $inst $port $slack]
+      }
+    }
+  }
+  set count 0
+  foreach entry $low {
+    lassign $entry inst port slack
+    set iterm [$inst findITerm $port]
+    set net [$iterm getNet]
+    if {$iterm eq "NULL" || $net eq "NULL"} {
+      utl::error FLW 797 "[$inst getName]/$port is not connected in the database"
+    }
+    lassign [eco_close_pin_xy $iterm] x y
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+                   [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set side [lsearch -exact $gaps [lindex [lsort -integer $gaps] 0]]
+    switch $side {
+      0 { set x [expr {[$box xMin] - $offset}] }
+      1 { set x [expr {[$box xMax] + $offset}] }
+      2 { set y [expr {[$box yMin] - $offset}] }
+      3 { set y [expr {[$box yMax] + $offset}] }
+    }
+    while {[$block findInst eco_hold_$count] ne "NULL" || [$block findNet eco_hold_${count}_pin] ne "NULL"} {
+      incr count
+    }
+    set cell [odb::dbInst_create $block $master eco_hold_$count]
+    set pin_net [odb::dbNet_create $block eco_hold_${count}_pin]
+    if {$cell eq "NULL" || $pin_net eq "NULL"} {
+      utl::error FLW 798 "delay cell eco_hold_$count could not be created"
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $pin_net
+    eco_close_connect_buffer $cell $net $pin_net
+    puts [format "eco: %s/%s hold slack %.3f ns: delay cell %s" [$inst getName] $port $slack [$cell getName]]
+  }
+  puts "eco: [llength $low] partition inputs given a delay cell for hold below $threshold ns ($unread listed inputs end no path)"
+}
+
+eco_close_partition_hold $::env(ECO_CLOSE_PARTITION_HOLD) $::env(ECO_CLOSE_PARTITION_HOLD_PINS) \
+  $::env(ECO_CLOSE_DELAY_CELL) $::env(ECO_CLOSE_DELAY_OFFSET)

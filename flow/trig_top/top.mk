@@ -94,9 +94,18 @@ $(eval $(call orfs_backend,trig_top))
 # A stage of its own, so that the rounds are kept while it changes.
 # ECO_CLOSE_NOTCH_HOLD is the extra hold that the notch outputs are repaired
 # for, since flat timing refers them to a later register (eco_close.tcl).
+# A slew miss whose driver has no larger size is split by an
+# ECO_CLOSE_SPLIT_BUFFER halfway along (T13: one SRAM address net at
+# 0.789 ns). Partition configuration and reset inputs with less than
+# ECO_CLOSE_PARTITION_HOLD ns of hold slack at ff get a delay cell, since
+# the partition's views read hold there up to 0.105 ns better than flat
+# timing (T13: -0.004 ns flat at u_quad2/cfg_we, eco_close.tcl); the figure
+# is that offset and the rounds' hold margin of 0.08 ns.
 TRIG_TOP_CLOSE_MODES   = size 0 0
 TRIG_TOP_CLOSE_SETTINGS = ECO_CLOSE_ISOLATE_REACH=50 ECO_CLOSE_ISOLATE_BUFFER=sky130_fd_sc_hd__buf_4 \
-                          ECO_CLOSE_NOTCH_HOLD=0.30
+                          ECO_CLOSE_NOTCH_HOLD=0.30 ECO_CLOSE_SPLIT_BUFFER=sky130_fd_sc_hd__buf_8 \
+                          ECO_CLOSE_PARTITION_HOLD=0.20 ECO_CLOSE_PARTITION_HOLD_PINS=cfg_,rst_n \
+                          ECO_CLOSE_DELAY_CELL=sky130_fd_sc_hd__dlygate4sd3_1 ECO_CLOSE_DELAY_OFFSET=50
 TRIG_TOP_CLOSE_INPUTS  = flow/trig_top/close_rounds.sh flow/trig_top/eco_close.tcl
 
 $(trig_top_STAMPS)/close.hash: $(trig_top_STAMPS)/eco.hash FORCE
