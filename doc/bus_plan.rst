@@ -448,6 +448,47 @@ On run T12-ECO9B, whose closing passes also gave the veto outputs hold buffers, 
 gives the same lengths, layers, repeaters and stations, and the same slacks within 0.015 ns
 (quadrant 3's candidate 0.819 ns, readout 3.455 ns).
 
+4.10 Routed top (run T13B)
+--------------------------
+
+The report ran on the finished top of run T13B (``make bus-report``: ``6_final.odb`` of the
+top rebuilt from synthesis on the RTL of commit a4bc29b and the partition's views of R23,
+after the seven repair rounds and the three closing passes, the flow's extraction,
+propagated clocks, func at ss_100C_1v60). The floorplan and the clock steps are T12's.
+Table 12 gives the results.
+
+=====================  =============  ===============================  ==========  ========  ===========
+Bus                    Length mean /  Layers                           Repeaters   Stations  Worst slack
+                       max (um)                                        mean / max            (ns)
+=====================  =============  ===============================  ==========  ========  ===========
+Candidate, quadrant 0  550 / 1,646    met1 34%, met2 31%, met3 30%,    1.0 / 4     1         3.354
+                                      met4 3%, met5 2%
+Candidate, quadrant 1  1,289 / 2,323  met1 49%, met2 31%, met3 15%,    3.5 / 7     1         1.194
+                                      met4 4%
+Candidate, quadrant 2  1,738 / 2,557  met1 19%, met2 67%, met3 7%,     4.8 / 10    1         2.085
+                                      met4 8%
+Candidate, quadrant 3  1,782 / 2,878  met1 51%, met2 40%, met3 7%,     5.2 / 10    1         0.969
+                                      met4 1%
+Records                4,661 / 6,951  met1 51%, met2 27%, met3 13%,    10.5 / 107  1         6.386
+                                      met4 9%
+Readout                2,938 / 4,490  met1 47%, met2 48%, met3 4%,     5.8 / 10    2         3.163
+                                      met4 2%
+Configuration, q. 0    30 / 111       met1 33%, met2 22%, met3 44%     0.4 / 1     1         7.769
+Configuration, q. 1    59 / 541       met1 58%, met2 10%, met3 31%     0.3 / 1     1         7.899
+Configuration, q. 2    40 / 396       met1 55%, met2 10%, met3 34%     0.4 / 1     1         7.806
+Configuration, q. 3    35 / 479       met1 60%, met2 11%, met3 29%     0.4 / 2     1         7.573
+Scan                   2,102 / 5,199  met1 14%, met2 71%, met3 3%,     3.5 / 10    0         2.009
+                                      met4 12%
+=====================  =============  ===============================  ==========  ========  ===========
+
+Every bus meets at ss. The tightest is again quadrant 3's candidate, at 0.969 ns
+(``u_pair_b/offset_t1[8]`` from ``u_quad3/cand[8]``, T12-ECO9B 0.819 ns). Quadrant 1's
+candidate has 1.194 ns, against 2.224 ns in T12-ECO9; the cause was not analysed here. The
+configuration buses have 0.3 to 0.4 repeaters a bit (T12-ECO9: 0.0 to 0.2); the closing
+stage put delay cells before 34 of the partitions' configuration inputs
+(``flow/trig_top/eco_close.tcl``), and which cells the report counts there was not
+checked. Their slack stays above 7.5 ns.
+
 5 Not measured yet
 ==================
 

@@ -63,10 +63,11 @@ T11-CTS2,trig_top,T11 placed database (study),tree stage with the clock gate mov
 T11-CTS3,trig_top,T11 placed database (study),as T11-CTS2 with far taps through own buffers,-1.587 (flow's reading before repair),-16.06,-0.633 (ss; before repair),n/a,n/a,L core 16.894 mm2,4 gates moved (3 through own buffers),working copy,dropped; separate checkout; hand-run
 T11-ECO8,trig_top,T11-ECO7 database (study),design round with the clock gate moves and port skew on sign-off's measure,-0.005 (flow's extraction after it),-0.01,-0.045 (ff; flow's extraction),n/a,n/a,L core 16.894 mm2,45 port clock buffers; 4 gates moved; 3 repeaters; 66 hold buffers,0aa9acf (working copy),no sign-off; separate checkout; hand-run
 T11-ECO9,trig_top,T11-ECO8 database (study),sizing round,-0.025 (flow's extraction after it; 2 endpoints),-0.05,+0.021 (ff; flow's extraction),n/a,n/a,L core 16.894 mm2,2 hold buffers; sizes,0aa9acf (working copy),port skew 0.331 ns early at most; no sign-off; separate checkout; hand-run
-T12,trig_top,RTL (freeze 56d8958) on R21 views,synthesis to finished GDS (make final-trig_top) with seven repair rounds,-0.022 (flow's extraction before round 7; 1 endpoint),-0.02,+0.081 (ff; flow's extraction),0 (global route),0 (router); 1 antenna net in the flow's check after round 7,L core 16.894 mm2,3 gates moved at the tree and 2 in round 1; 3 partition clock repeaters; 37 port clock buffers; tree +0.279 ns ss and hold -0.077 ns ff after its repair,0aa9acf,sign-off (runs/T12_signoff.txt): setup -0.0218 ns at ss (1 endpoint); 3 slew pins at 0.766 ns and 1 antenna net open; LVS, clocks and DRC (runs/T12_drc.txt) pass
-T12-ECO9,trig_top,T12 on R21 views,closing repair (make close-trig_top: a sizing pass and a pass without timing repair) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (run of its own; black boxes; density not checked),die 20.452 mm2 (core 20.059),1 driver sized up; 1 isolation buffer; 1 cell sized and 1 pin swap,96194b3,sign-off (runs/T12-ECO9_signoff_full.txt): SIGNOFF OPEN, 29 passed; levels open (partition size); flat timing hold -0.031 ns at ff on 3 veto outputs
+T12,trig_top,RTL (freeze 56d8958) on R21 views,synthesis to finished GDS (make final-trig_top) with seven repair rounds,-0.022 (flow's extraction before round 7; 1 endpoint),-0.02,+0.081 (ff; flow's extraction),0 (global route),0 (router); 1 antenna net in the flow's check after round 7,L core 16.894 mm2,3 gates moved at the tree and 2 in round 1; 3 partition clock repeaters; 37 port clock buffers; tree +0.279 ns ss and hold -0.077 ns ff after its repair,0aa9acf,sign-off (runs/T12_signoff.txt): setup -0.0218 ns at ss (1 endpoint); 3 slew pins at 0.766 ns and 1 antenna net open; LVS; clocks and DRC (runs/T12_drc.txt) pass
+T12-ECO9,trig_top,T12 on R21 views,closing repair (make close-trig_top: a sizing pass and a pass without timing repair) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (run of its own; black boxes; density not checked),die 20.452 mm2 (core 20.059),1 driver sized up; 1 isolation buffer; 1 cell sized and 1 pin swap,96194b3,sign-off (runs/T12-ECO9_signoff_full.txt): SIGNOFF OPEN; 29 passed; levels open (partition size); flat timing hold -0.031 ns at ff on 3 veto outputs
 R22,quad_fit,RTL (freeze 56d8958); fourteen mappings (study),synthesis only (ideal clocks; no wires),+2.54 (best mapping with the clock met: Booth multipliers),n/a,n/a,n/a,n/a,n/a,84218 logic cells at +2.54 ns; 46220 at -8.45 ns,5f33ed5 (flow settings on the command line),no mapping reaches 51000 logic cells with the clock met; flow mapping kept; size stays open
 T12-ECO9B,trig_top,T12 on R21 views,closing repair again with the notch outputs held for the flat reference (three passes) and finished GDS,+0.009 (sign-off; func ss),0.00,+0.081 (sign-off; ff),0 (global route),0 (router); antenna; DRC passes (black boxes; density not checked),die 20.452 mm2 (core 20.059),14 hold buffers on veto outputs; 2 isolation buffers; 1 diode; 1 driver sized up,6e5b305 with TRIG_TOP_CLOSE_MODES = size 0 0,sign-off (runs/T12-ECO9B_signoff_full.txt): SIGNOFF OPEN; 29 passed; levels open (partition size); flat timing passes (hold +0.011 ns at ff)
 M04,trig_top,RTL of a4bc29b (partitions acknowledged after the stations),mutants and coverage,n/a,n/a,n/a,n/a,n/a,n/a,n/a,37f52c2,mutants 27 of 30 and 18 of 20 (survivor qf_line.sv:43 in u_quad2 caught once the directed run had cosmics pointing into quadrants 2 and 3); coverage trig_top lines 100% (676) branches 98.9% and quad_fit lines 100% branches 98.1%
 R23,quad_fit,RTL (freeze 56d8958) with the specification's port budgets (seg 5.4 ns; cand 7.5 ns),synthesis to finished GDS and views (make final-quad_fit views-quad_fit) with seven repair rounds,+0.051 (sign-off; ss),0.00,+0.063 (sign-off; ff),0 (global route),0 (router); DRC and LVS pass in sign-off,1346762,109551 synthesized; 106198 buffers and ties aside,5e47aea,sign-off (runs/R23_signoff.txt): SIGNOFF OPEN; 26 passed; size open; every stage gave R21's figures; cand output setup +1.500 ns at ss against 7.5 ns; scan shift passes; clock report seg group 0.323 ns
-T13,trig_top,RTL of a4bc29b (partitions acknowledged after the stations) on R23 views,synthesis to detailed route and repair round 1; interrupted in round 2 by the end of the session,-0.402 (flow's extraction before round 2; -0.910 before round 1),-2.72,+0.052 (ff; flow's extraction before round 2),0 (global route),0 (router),L core 16.894 mm2,41622 synthesized; tree +0.327 ns ss and hold +0.079 ns ff after its repair,7f2cd58,not finished: closing stage; sign-off with the south and west feed points; flat timing and netlist checks not run
+T13,trig_top,RTL of a4bc29b (partitions acknowledged after the stations) on R23 views,synthesis to finished GDS (make final-trig_top; seven repair rounds and the closing stage),+0.001 (sign-off; func ss),0.00,+0.077 (sign-off; ff),0 (global route),0 (router); DRC and LVS pass in sign-off,die 20.452 mm2 (core 20.059),41622 synthesized; tree +0.327 ns ss and hold +0.079 ns ff after its repair,7f2cd58,sign-off (runs/T13_signoff_full.txt): SIGNOFF FAIL; 28 passed; electrical failed (u_pair_a/u_line/u_macro/addr0[5] 0.789 ns at ss against 0.75); levels open; IR 0.79% fed from the south and west ring; flat timing fails (hold -0.004 ns at ff into u_quad2/cfg_we)
+T13B,trig_top,T13 on R23 views,closing stage again with the split of a slew net and delay cells before 34 partition configuration inputs; finished GDS,+0.001 (sign-off; func ss),0.00,+0.077 (sign-off; ff),0 (global route),0 (router); DRC and LVS pass in sign-off,die 20.452 mm2 (core 20.059),34 delay cells; 1 split buffer; 22 hold buffers on notch outputs; 1 isolation buffer,7d560f6,sign-off (runs/T13B_signoff_full.txt): SIGNOFF OPEN; 29 passed; levels open (partition size); IR 0.79%; flat timing passes (hold +0.062 ns at ff; +0.114 ns into the partitions)

@@ -10,48 +10,47 @@ every crossing in four SRAMs for readout on a Level-1 accept. Configuration is o
 
 *`quad_fit` after detailed routing and seven repair rounds on met1 to met4 (run R23): 1,656 x 830 um,
 segments enter on the west edge, candidate and configuration leave on the east. The routed
-top level (run T12-ECO9B: the four partitions in the west column, the record SRAMs in two
+top level (run T13B: the four partitions in the west column, the record SRAMs in two
 facing pairs at the east edge, the L with its notch at the northeast) is in
 `runs/trig_top_routed.png`.*
 
-The design is not signed off, and the top has not been laid out on its present RTL. Three
-changes came after the top's last run, T12-ECO9B:
+The design is not signed off: sign-off leaves the partition's size open, and with it the
+top's levels check (below). Both levels are laid out on the present RTL:
 
 - `cfg_regs` acknowledges an access sent to the partitions only once the partition has
   taken it, three clocks later than before, as a partition read waits (commit a4bc29b, an
   RTL change after freeze). A `rst_n` fall in those clocks had lost partition writes that
   completed normally, which the bench's `reset_part` run shows on the earlier RTL.
 - The partition's budgets are the specification's: segments in at 5.4 ns and the candidate
-  out at 7.5 ns, where both modes and sign-off had 5.3 and 4.0 ns (commit 5e47aea).
+  out at 7.5 ns (commit 5e47aea). The partition was rebuilt from synthesis with them (R23,
+  `make final-quad_fit views-quad_fit`, 4 hours 11 minutes) and signed off; every stage gave
+  R21's figures, since the segment and candidate paths keep more than 1.5 ns of slack.
 - The top's IR-drop analysis is fed only from the ring's south and west sides, every
-  200 um, where it was fed at every met5 pin shape (commit c1bb7c4).
+  200 um, where the supply pads are (commit c1bb7c4).
+- The top was rebuilt from synthesis on that RTL and R23's views (T13, `make final-trig_top`,
+  flow of commit 7f2cd58). Its sign-off failed on one SRAM address pin's slew (0.789 ns at
+  ss against 0.75 ns) and flat timing missed hold by 0.004 ns into `u_quad2/cfg_we`, where
+  the top, timing the partition by its views, read +0.092 ns. The closing stage now splits
+  such a net with a buffer halfway along, and puts a delay cell before each partition
+  configuration input with less than 0.20 ns of hold at ff, since the views read hold there
+  up to 0.105 ns better than flat timing does (`make flat-pin-hold`). T13B is T13's rounds
+  through that closing stage (commit 7d560f6).
 
-The partition was rebuilt from synthesis with the new budgets (R23, `make final-quad_fit
-views-quad_fit`, 4 hours 11 minutes) and signed off. Every stage gave R21's figures, since
-the segment and candidate paths keep more than 1.5 ns of slack under the new budgets and no
-repair sees them. The top's rebuild from synthesis on the new RTL and R23's views (T13)
-reached its repair rounds (tree +0.327 ns at ss and hold +0.079 ns at ff, no global-route
-overflow, 0 router violations) and ended with the session. Its rounds, closing stage and
-sign-off with the new feed points, flat timing and the checks on the final netlists are
-still to run, so the top's figures below are T12-ECO9B's, on the earlier RTL and on R21, which
-R23 reproduces figure for figure.
-
-In R23 and T12-ECO9B every check of both levels passes in sign-off but the partition's
-size, which leaves the top's levels check open. Of the project's own checks, only the
-clock report's limit on skew within a port group fails (below), and flat timing of both
-levels passes.
+In R23 and T13B every check of both levels passes in sign-off but the partition's size,
+which leaves the top's levels check open. Of the project's own checks, only the clock
+report's limit on skew within a port group fails (below); flat timing of both levels
+passes.
 
 ## Targets and results
 
 Each figure names the run that made it; `runs/runs.csv` lists the runs and
 `runs/records.rst` describes them. Sign-off figures are those of `signoff run` on the
 finished databases (partition: `runs/R23_signoff.txt`, SIGNOFF OPEN with 26 passed and
-size open; top: `runs/T12-ECO9B_signoff_full.txt`, every check in one run, SIGNOFF OPEN
+size open; top: `runs/T13B_signoff_full.txt`, every check in one run, SIGNOFF OPEN
 with 29 passed and levels open). The partition's result is R23, rebuilt from synthesis
-with the specification's budgets (commit 5e47aea). The top's is T12-ECO9B, rebuilt
-from synthesis on R21's views (T12, flow of commit 0aa9acf) and finished through the
-closing repair stage of commit 8dae3be (three passes, the notch outputs held for the flat
-reference).
+with the specification's budgets (commit 5e47aea). The top's is T13B, rebuilt from
+synthesis on the RTL of commit a4bc29b and R23's views (T13) and finished through the
+closing repair stage of commit 7d560f6.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -59,23 +58,23 @@ reference).
 | main clock, after the tree | setup met at ss, hold met at ff | partition +0.255 ns at ss, hold +0.101 ns at ff | R18, 56d8958 |
 | partition, routed, sign-off | setup and hold met in every mode and corner | setup +0.051 ns at ss, hold +0.063 ns at ff, in func and shift, candidate outputs +1.500 ns at ss against 7.5 ns (met) | R23, 5e47aea |
 | top level, placed | WNS no worse than -0.59 ns | met (0.00 in the flow's repair report; T10 +0.293 ns) | T11, ed747b2 |
-| top level, after the tree | setup met at ss, hold met at ff | +0.279 ns at ss; hold -0.077 ns at ff on one endpoint, mended by the repair rounds (flow's reading; T11: +0.107 and +0.100 ns) (hold not met at this stage) | T12, 0aa9acf |
-| top level, global route | no overflow | no overflow | T12, 0aa9acf |
-| top level, routed, sign-off | setup and hold met | setup +0.009 ns in func at ss, hold +0.081 ns at ff, in func and shift (met) | T12-ECO9B, 8dae3be |
-| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R23); top: router 0, routing, LVS and DRC pass in sign-off (DRC with the partition and SRAMs as black boxes, density not checked) | R23, T12-ECO9B |
-| flat timing (both final netlists, sign-off's parasitics) | met | met in func and shift at ss and ff: setup +0.009 ns at ss (the top's own path), boundary setup +1.047 ns into and +0.520 ns out of the partitions, hold +0.011 ns at ff (into the partitions; T12-ECO9 had -0.031 ns on 3 veto outputs) | T12-ECO9B with R21 |
-| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 131 ps) | R23, T12-ECO9B |
-| antennas | no violation | both levels pass (T12 had 1 net before its closing repair) | R23, T12-ECO9B |
-| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T12 had 3 slew pins at 0.766 ns before its closing repair) | R23, T12-ECO9B |
-| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.339 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.34 to 1.11 ns at ss on T12-ECO9B with sign-off's parasitics) | R23, T12-ECO9B |
-| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T12-ECO9B and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9B |
-| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T12-ECO9B and R21) | bench `test=workload`, `make bench-netlist` on T12-ECO9B |
+| top level, after the tree | setup met at ss, hold met at ff | +0.327 ns at ss, hold +0.079 ns at ff after the stage's repair (flow's reading; T12: +0.279 ns and -0.077 ns) | T13, 7f2cd58 |
+| top level, global route | no overflow | no overflow | T13, 7f2cd58 |
+| top level, routed, sign-off | setup and hold met | setup +0.001 ns in func at ss (`u_pair_b`), hold +0.077 ns at ff (`u_quad1/seg[150]`), in func and shift (met) | T13B, 7d560f6 |
+| routing | no violation | partition: router 0, DRC and LVS pass in sign-off (R23); top: router 0, routing, LVS and DRC pass in sign-off (DRC with the partition and SRAMs as black boxes, density not checked) | R23, T13B |
+| flat timing (both final netlists, sign-off's parasitics) | met | met in func and shift at ss and ff: setup +0.001 ns at ss (the top's own path), boundary setup +1.305 ns into and +0.610 ns out of the partitions, hold +0.062 ns at ff (`ro_data[111]`), +0.114 ns into the partitions (T13 had -0.004 ns into `u_quad2/cfg_we`) | T13B with R23 |
+| clock transition | 150 ps at tt (sign-off) | passes at both levels (top 119 ps) | R23, T13B |
+| antennas | no violation | both levels pass (T13's rounds left 1 net, isolated by the closing stage) | R23, T13B |
+| slew and capacitance | Liberty limits | no slew or capacitance miss at either level (T13 had 1 SRAM address pin at 0.789 ns, split by the closing stage in T13B) | R23, T13B |
+| skew at port registers | sign-off's clocks check (0.30 ns partition, 0.5 ns top) | both pass (top 0.430 ns); the project's clock report, which also limits the skew within each port group to its own 0.30 ns, fails at both levels (partition 0.323 ns in the segment group on its tree stage; top 0.27 to 1.21 ns at ss on T13B with sign-off's parasitics) | R23, T13B |
+| segment-to-veto latency | at most 21 clocks, fixed | 19 clocks, equal for every event (RTL; final netlists of T13B and R23) | bench `test=workload`, `make bench-netlist` on T13B |
+| throughput | one fit per quadrant per clock | fit_rate 1.0 (RTL; final netlists of T13B and R23) | bench `test=workload`, `make bench-netlist` on T13B |
 | cells per partition (estimate) | about 17,000 | 109,551 at ROADS = 4 | R09, 471cbc4 |
-| top's own cells (estimate) | about 16,000 | 41,632 | T01, cb6b943 |
+| top's own cells (estimate) | about 16,000 | 41,622 synthesized | T13, 7f2cd58 |
 | partition utilization | 50% | 51.6% after placement | R18 |
 | top utilization on the L core | 44% | 45.1% (floorplan check passes) | T10, T11 |
 | channels between partitions | at most 50 um | 40.8 um (floorplan check passes) | T10, T11 |
-| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (partition 0.013%, top 0.45%, fed at every met5 pin shape; fed from the south and west ring only, not yet run) | R23, T12-ECO9B |
+| static IR drop | 3% (1.0% partition, 2.0% top) | passes sign-off's ir check at both levels (partition 0.013%; top 0.79% on VGND and 0.78% on VPWR, fed at 47 points a net along the south and west ring) | R23, T13B |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (twelve bench runs; a new mutant in `qf_line` survived until two directed cosmics were added) | M04, 37f52c2 |
 | coverage | 90% of lines and branches | lines 100%, branches 98.9% (top) and 98.1% (partition) | M04, 37f52c2 |
 
@@ -184,11 +183,28 @@ Closed:
   (segments 5.4 ns, candidate 7.5 ns): every stage and the sign-off gave R21's figures
   (`runs/R23_signoff.txt`, SIGNOFF OPEN, 26 passed, size open), the candidate outputs meet
   the new budget with +1.500 ns at ss, and the scan shift through its 4 chains passes.
+- T13, the top rebuilt from synthesis on the new RTL and R23's views (`make
+  final-trig_top`, six threads; resumed after a session's end from its stamps): no
+  global-route overflow, 0 router violations, seven repair rounds and the closing stage.
+  Its sign-off (`runs/T13_signoff_full.txt`) failed electrical on one SRAM address pin
+  (0.789 ns at ss against 0.75 ns, behind a buf_16 with no larger size), and its flat
+  timing missed hold by 0.004 ns at ff into `u_quad2/cfg_we`; the ir check, fed from the
+  south and west ring, passed at 0.79%.
+- T13B, T13's rounds through the closing stage of commit 7d560f6, which splits a
+  slew-missing net whose driver has no larger size with a buffer halfway along, and puts a
+  delay cell before each partition configuration or reset input with less than 0.20 ns of
+  hold at ff (34 inputs). Sign-off with every check (`runs/T13B_signoff_full.txt`):
+  SIGNOFF OPEN, 29 passed, levels open; setup +0.001 ns at ss, hold +0.077 ns at ff, no
+  slew, capacitance or antenna miss, IR drop 0.79%, DRC and LVS pass. Flat timing passes
+  in func and shift at ss and ff (hold +0.062 ns at ff, +0.114 ns into the partitions). The
+  scan shift through the 20 top chains, the four-state reset simulation and the bench on
+  the netlists (48 runs, `reset_part` among them; latency 19 clocks, fit_rate 1.0) pass.
+  Bus report in `doc/bus_plan.rst`, section 4.10.
 
 Open:
 
 - Size. At ROADS = 4, the lowest accepted value, the partition is 109,551 cells against the
-  17,000 estimate, and the top's own logic 41,632 against 16,000 (specification, section
+  17,000 estimate, and the top's own logic 41,622 (T13) against 16,000 (specification, section
   12). The locked planned sizes (`cells = 34000` for the partition, `32000` for the top)
   are twice the requirements' estimates, and the partition exceeds 1.5 times its planned
   size (`signoff/pending`). Fourteen other mappings of the frozen RTL (run R22, synthesis
@@ -199,13 +215,13 @@ Open:
 - Partition (R23, as R21): only size is open in sign-off. The project's clock report on its tree
   stage reads 0.323 ns of skew within the segment port group against its own 0.30 ns
   (sign-off's clocks check passes), so `make clock-report-quad_fit` fails.
-- Top (T12-ECO9B): in sign-off only levels is open, through the partition's size
-  (`signoff/pending`). The project's clock report on T12-ECO9B with sign-off's parasitics
-  (`make clock-report-trig_top` on the final database) fails: skew within the port groups
-  at ss 0.896 ns (segments, which is the spread of the four partition clock pins with
-  their insertion), 0.403 ns (readout), 0.657 ns (APB) and 0.34 to 1.11 ns in the
-  partitions' boundary groups, against its own 0.30 ns (sign-off's port register check,
-  against the mean of all registers, passes at 0.339 ns).
+- Top (T13B): in sign-off only levels is open, through the partition's size
+  (`signoff/pending`). Setup at ss is met by +0.001 ns (`u_pair_b`), so any change to the
+  top needs its timing read again. The project's clock report on T13B with sign-off's
+  parasitics (`make clock-report-trig_top` on the final database) fails: skew within the
+  port groups at ss 0.418 ns (segments), 0.771 ns (readout), 0.550 ns (APB), 0.274 ns
+  (veto) and 0.77 to 1.21 ns in the partitions' boundary groups, against its own 0.30 ns
+  (sign-off's port register check, against the mean of all registers, passes at 0.430 ns).
 - `make signoff` has not been run end to end: the partition's flow from synthesis (its
   detailed route alone took 2 h 7 min in R18, its seven rounds about 3 h in R21), the top's
   (3 h 25 min) and both sign-offs take longer than one session of the machine, and each of
@@ -213,16 +229,21 @@ Open:
   of its own gave R18's tree stage (+0.255 ns at ss, hold +0.101 ns at ff) and R21's
   extractions before rounds 1 and 2 (-4.669 and -3.513 ns at ss) exactly, and ended with
   the session after round 2. Its build folder was not kept. R23 then ran the partition's
-  part from synthesis in the project's build folder in 4 hours 11 minutes, and each stage
-  keeps its stamp, so a later run resumes after the last finished one.
-- Weaknesses found: the partition's views are written from the functional SDC, whose
-  driving cell on the clock port `write_timing_model` counts into every arc (25 ps on
-  another kit by the sign-off tool's notes, not measured here), so the top's own timing
-  can read hold into the partitions better than flat timing, which reads the netlists,
-  does; the notch outputs' extra hold in the closing passes (0.30 ns) is a figure read
-  from T12-ECO9's flat run (the flat reference 0.29 ns later at ff than the
-  top's), not derived by the flow, so a top with other partition clock arrivals needs it
-  measured again; the closing repair's pin lookup and size search repeat the shapes of
+  part from synthesis in the project's build folder in 4 hours 11 minutes, and T13 the
+  top's (about 3.5 hours, over two sessions, resumed from its stamps); each stage keeps
+  its stamp, so a later run resumes after the last finished one.
+- Weaknesses found: the partition's views read hold at ff 0.067 to 0.105 ns better than
+  flat timing at every configuration and reset input, and 0.21 to 0.30 ns worse at the
+  segment and scan inputs (`make flat-pin-hold` on T13 and T13B); the cause was not found.
+  The views are written from the functional SDC, whose driving cell on the clock port
+  `write_timing_model` counts into every arc (25 ps on another kit by the sign-off tool's
+  notes, not measured here), which is one candidate. The closing stage makes up for it with
+  a fixed figure (0.20 ns of hold at those inputs) measured on T13, and the notch outputs'
+  extra hold (0.30 ns) is a figure read from T12-ECO9's flat run; neither is derived by the
+  flow, so a top on other views needs both measured again (T13B's flat run passes with
+  them); the closing stage creates its isolation buffers, split buffers and delay cells
+  with three copies of the same few lines (`duplicates` reports them), left as they are
+  since a change to the file makes the stage run again after T13B; the closing repair's pin lookup and size search repeat the shapes of
   `flow/common/eco_antenna.tcl`, and its pass calls those of `eco_rounds.sh`, since the
   shared scripts stay as the partition's signed-off rounds read them; the rounds' sizing
   repair does not judge slew (T12's slew pins came from a load that a round had sized
@@ -280,6 +301,7 @@ library. The kits are sky130hd and the sky130 OpenRAM macros from `$PDK_ROOT`.
 | `make views-quad_fit` | the partition's abstract, Liberty of each corner (one session each), SPEF and netlist from the routed database; `quad_fit_VIEW_STAGE=place` writes them from the placed one |
 | `make scan-sim-quad_fit`, `make scan-sim-trig_top`, `make four-state`, `make bench-netlist` | scan shift, four-state reset and bench runs on the final netlists, each with a `-selftest` target that must fail |
 | `make clock-report-quad_fit`, `make flat-timing`, `make fpcheck-quad_fit`, `make fpcheck-trig_top` | skew and insertion delay at port registers, flat timing of both levels, floorplan check |
+| `make flat-pin-hold`, `make flat-pin-hold-selftest` | hold slack at each partition input at ff, flat and in the top's sign-off, side by side (the views' offset) |
 | `make eco-quad_fit`, `make eco-trig_top` | repair rounds on the routed database (`ECO_ROUNDS`), each on a fresh extraction, with clock repairs and antenna diodes, then routing of the changed nets; a round whose own inputs and mode are unchanged is kept (`flow/common/eco_rounds.sh`) |
 | `make close-trig_top` | the top's closing repair after its rounds (`flow/trig_top/close_rounds.sh`): driver sizes for slew and capacitance misses, buffers for antenna nets that diodes do not mend, a sizing pass for setup and hold, then a pass for what its routing leaves; finishing reads its database |
 | `make final-trig_top`, `make image-routed-quad_fit`, `make image-routed-trig_top` | the top's finished database and merged GDS; pictures of the routed levels for `runs/` |
